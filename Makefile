@@ -76,12 +76,26 @@ ci:
 include flow/backend.mk
 
 # own checks of what the sign-off command does not measure
-own-checks: $(FLOW)/2_floorplan.odb $(FLOW)/6_final.odb $(FLOW)/6_final.v
+# Each is a target of its own, so that make -k runs all of them and reports every miss.
+OWN_CHECKS := check-xstate check-utilization check-vt-mix check-clock-slew check-scan-shift ir-estimate
+.PHONY: own-checks $(OWN_CHECKS)
+
+own-checks: $(OWN_CHECKS)
+
+check-xstate:
 	sh scripts/xstate_sim.sh
+
+check-utilization: $(FLOW)/2_floorplan.odb $(FLOW)/6_final.odb
 	$(OPENROAD_PYTHON) scripts/utilization.py floorplan $(FLOW)/2_floorplan.odb
 	$(OPENROAD_PYTHON) scripts/utilization.py routed $(FLOW)/6_final.odb
+
+check-vt-mix: $(FLOW)/6_final.odb
 	$(OPENROAD_PYTHON) scripts/vt_mix.py $(FLOW)/6_final.odb
+
+check-clock-slew: $(FLOW)/6_final.odb
 	for mode in func shift; do MODE=$$mode ODB=$(FLOW)/6_final.odb $(OPENROAD) scripts/clock_slew.tcl || exit 1; done
+
+check-scan-shift: $(FLOW)/6_final.v
 	sh scripts/scan_shift_sim.sh $(CURDIR)/$(FLOW)/6_final.v $(CURDIR)/$(FLOW)/scan_chains.txt
 
 # early static drop on the globally routed database
@@ -89,6 +103,8 @@ ir-estimate: $(FLOW)/6_1_grt.odb
 	ODB=$(FLOW)/6_1_grt.odb $(OPENROAD) scripts/ir_estimate.tcl
 
 # the whole design from RTL to GDS, then the sign-off command and the own checks
+# The own checks run even when the sign-off command fails, and make signoff fails if either does.
 signoff: $(FLOW)/6_final.gds
-	signoff run signoff/fde.toml -j 8
-	$(MAKE) own-checks
+	signoff run signoff/fde.toml -j 8; echo $$? > $(FLOW)/signoff.status
+	$(MAKE) -k own-checks; echo $$? > $(FLOW)/own_checks.status
+	test "$$(cat $(FLOW)/signoff.status) $$(cat $(FLOW)/own_checks.status)" = "0 0"

@@ -679,6 +679,13 @@ and two facing pin edges share one. The two north hold slots start where the
 three south ones end, so that no two 42 um macros face each other across the
 band.
 
+Standard-cell rows keep 2 um from every macro edge and 4.5 um from every pin
+edge, so a shared channel has no rows at all. Without rows there are no
+followpins and no M2 to M5 supply stacks in front of the pins, whose landing
+pads on M4 would otherwise block the tracks on which the pins are left. Tie
+cells on macro pins are placed in front of the pin edge, or at the mouth of a
+shared channel.
+
 Pins follow the interfaces: samples in on the west edge, equalized samples out
 on the east edge, the register port on the north edge, and the core clock,
 core reset and scan ports on the south edge, with ``clk_core`` at its middle.

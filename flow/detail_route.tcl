@@ -8,7 +8,6 @@ if {![grt::have_routes]} {
 set_routing_layers -signal M2-M7 -clock M4-M7
 detailed_route \
     -output_drc build/flow/route_drc.rpt \
-    -output_maze build/flow/route_maze.log \
     -drc_report_iter_step 5 \
     -verbose 1
 check_antennas

@@ -2,6 +2,7 @@ import fnmatch
 import math
 import os
 
+import odb
 from openroad import Design, Tech
 
 kit = os.path.join(os.environ["FLOW_HOME"], "platforms", "asap7")
@@ -132,6 +133,48 @@ for edge, anchor, fraction, entries in macro_rows:
 unplaced = [m.getName() for m in macros if m.getName() not in placed]
 if unplaced:
     raise SystemExit(f"floorplan: macros without a region: {unplaced}")
+
+# pin fronts
+# Rows stop pin_front um in front of every pin edge, which clears a shared channel completely. Without rows there
+# are no rails and no M2 to M5 supply stacks there, whose landing pads on M4 otherwise wall off the tracks that the
+# macro pins leave on, and detailed routing found no path out of some pins.
+pin_front = 4.5
+fronts = []
+for inst in macros:
+    box = inst.getBBox()
+    if inst.getOrient() == "R0":
+        x_low, x_high = box.xMin() - dbu(pin_front), box.xMin()
+    else:
+        x_low, x_high = box.xMax(), box.xMax() + dbu(pin_front)
+    fronts.append((x_low, box.yMin() - dbu(halo), x_high, box.yMax() + dbu(halo)))
+
+site_dbu = dbu(site_width)
+cut_rows = 0
+for row in list(block.getRows()):
+    row_box = row.getBBox()
+    blocked = sorted((x_low, x_high) for x_low, y_low, x_high, y_high in fronts
+                     if y_low < row_box.yMax() and y_high > row_box.yMin()
+                     and x_low < row_box.xMax() and x_high > row_box.xMin())
+    if not blocked:
+        continue
+    pieces = []
+    start = row_box.xMin()
+    for x_low, x_high in blocked:
+        pieces.append((start, x_low))
+        start = max(start, x_high)
+    pieces.append((start, row_box.xMax()))
+    name, site, orient = row.getName(), row.getSite(), row.getOrient()
+    y = row_box.yMin()
+    odb.dbRow_destroy(row)
+    for index, (x_low, x_high) in enumerate(pieces):
+        # snap inward to the site grid, counted from the core edge
+        first = -(-(x_low - dbu(core[0])) // site_dbu)
+        last = (x_high - dbu(core[0])) // site_dbu
+        if last - first >= 20:
+            odb.dbRow_create(block, f"{name}_{index}", site, dbu(core[0]) + first * site_dbu, y, orient,
+                             "HORIZONTAL", last - first, site_dbu)
+    cut_rows += 1
+print(f"floorplan: {cut_rows} rows cut in front of pin edges")
 
 # rows and taps
 design.evalTclString(

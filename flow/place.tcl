@@ -13,6 +13,51 @@ set_max_fanout 24 [current_design]
 buffer_ports
 repair_tie_fanout -separation 2 TIELOx1_ASAP7_75t_L/L
 repair_tie_fanout -separation 2 TIEHIx1_ASAP7_75t_L/H
+
+# ties on macro pins
+# repair_tie_fanout places a tie beside the macro's origin, which for a mirrored macro is its back edge, and the
+# tie's net then crosses the macro and had no way down to the pin. Each such tie goes to the row in front of the pin.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+proc on_row {x y} {
+    foreach row [[ord::get_db_block] getRows] {
+        set box [$row getBBox]
+        if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
+            return 1
+        }
+    }
+    return 0
+}
+foreach inst [$block getInsts] {
+    if {![string match TIE* [[$inst getMaster] getName]]} {
+        continue
+    }
+    foreach iterm [[[$inst findITerm [expr {[$inst findITerm H] ne "NULL" ? "H" : "L"}]] getNet] getITerms] {
+        set load [$iterm getInst]
+        if {![[$load getMaster] isBlock]} {
+            continue
+        }
+        set pin [$iterm getBBox]
+        set macro [$load getBBox]
+        if {[$load getOrient] eq "R0"} {
+            set x [expr {[$macro xMin] - int(6.0 * $dbu)}]
+        } else {
+            set x [expr {[$macro xMax] + int(5.0 * $dbu)}]
+        }
+        set y [$pin yMin]
+        if {![on_row $x $y]} {
+            # a shared channel has no rows, so the tie goes below or above the macro row instead
+            set core [$block getCoreArea]
+            if {[$macro yMax] >= [$core yMax]} {
+                set y [expr {[$macro yMin] - int(3.0 * $dbu)}]
+            } else {
+                set y [expr {[$macro yMax] + int(3.0 * $dbu)}]
+            }
+        }
+        $inst setLocation $x $y
+        break
+    }
+}
 repair_design -slew_margin 10 -cap_margin 10
 detailed_placement
 

@@ -10,6 +10,7 @@ aspect_target = 2.5
 minimum_channel = 8.0
 minimum_band = 26.0
 row_halo = 2.0
+pin_front = 4.5
 port_edges = [
     ("in_*", "west"), ("out_*", "east"),
     ("reg_*", "north"), ("clk_reg", "north"), ("rst_reg_n", "north"),
@@ -110,12 +111,23 @@ for inst in macros:
                 continue
             other_box = other_inst.getBBox()
             xs.append((other_box.xMin() + other_box.xMax()) / 2)
+    # two pin edges that face each other share a channel without rows, so the logic of both sits above or below
+    # the pair and may reach half a macro width past the back edge.
+    shared = False
+    for other in macros:
+        other_box = boxes[other.getName()]
+        if other is inst or pin_edge(other) == edge or other_box.yMax() <= box.yMin() or other_box.yMin() >= box.yMax():
+            continue
+        gap = box.xMin() - other_box.xMax() if edge == "west" else other_box.xMin() - box.xMax()
+        if 0 <= gap <= 2 * minimum_channel * scale:
+            shared = True
+    allowance = (box.xMax() - box.xMin()) // 2 if shared else 0
     if xs:
         centre = sum(xs) / len(xs)
         # the logic on the pins may spread to both sides, but its centre must not lie beyond the back edge.
-        if edge == "west" and centre > box.xMax():
+        if edge == "west" and centre > box.xMax() + allowance:
             fail(f"{name} has its pins on the west edge, but its logic lies {um(centre - box.xMax()):.1f} um east of it")
-        if edge == "east" and centre < box.xMin():
+        if edge == "east" and centre < box.xMin() - allowance:
             fail(f"{name} has its pins on the east edge, but its logic lies {um(box.xMin() - centre):.1f} um west of it")
     else:
         notes.append(f"{name}: no placed logic on its pins")
@@ -154,6 +166,21 @@ for row in block.getRows():
         if (row_box.xMin() < box.xMax() + halo and row_box.xMax() > box.xMin() - halo
                 and row_box.yMin() < box.yMax() + halo and row_box.yMax() > box.yMin() - halo):
             fail(f"row {row.getName()} enters the {row_halo} um keep-out of {name}")
+            break
+
+# row-free front of each pin edge
+for row in block.getRows():
+    row_box = row.getBBox()
+    for inst in macros:
+        box = boxes[inst.getName()]
+        margin = int(row_halo * scale) - 1
+        if pin_edge(inst) == "west":
+            x_low, x_high = box.xMin() - int(pin_front * scale) + 1, box.xMin()
+        else:
+            x_low, x_high = box.xMax(), box.xMax() + int(pin_front * scale) - 1
+        if (row_box.xMin() < x_high and row_box.xMax() > x_low
+                and row_box.yMin() < box.yMax() + margin and row_box.yMax() > box.yMin() - margin):
+            fail(f"row {row.getName()} enters the {pin_front} um front of {inst.getName()}")
             break
 
 # pin sides
