@@ -1,4 +1,6 @@
 FLOW := build/flow
+# the database that the sign-off command and the own checks read: the routed design after its timing ECO
+FINAL := $(FLOW)/7_eco
 OPENROAD := openroad -no_init -exit
 OPENROAD_PYTHON := openroad -no_init -exit -python
 CORE_PERIOD ?= 909
@@ -85,18 +87,18 @@ own-checks: $(OWN_CHECKS)
 check-xstate:
 	sh scripts/xstate_sim.sh
 
-check-utilization: $(FLOW)/2_floorplan.odb $(FLOW)/6_final.odb
+check-utilization: $(FLOW)/2_floorplan.odb $(FINAL).odb
 	$(OPENROAD_PYTHON) scripts/utilization.py floorplan $(FLOW)/2_floorplan.odb
-	$(OPENROAD_PYTHON) scripts/utilization.py routed $(FLOW)/6_final.odb
+	$(OPENROAD_PYTHON) scripts/utilization.py routed $(FINAL).odb
 
-check-vt-mix: $(FLOW)/6_final.odb
-	$(OPENROAD_PYTHON) scripts/vt_mix.py $(FLOW)/6_final.odb
+check-vt-mix: $(FINAL).odb
+	$(OPENROAD_PYTHON) scripts/vt_mix.py $(FINAL).odb
 
-check-clock-slew: $(FLOW)/6_final.odb
-	for mode in func shift; do MODE=$$mode ODB=$(FLOW)/6_final.odb $(OPENROAD) scripts/clock_slew.tcl || exit 1; done
+check-clock-slew: $(FINAL).odb
+	for mode in func shift; do MODE=$$mode ODB=$(FINAL).odb $(OPENROAD) scripts/clock_slew.tcl || exit 1; done
 
-check-scan-shift: $(FLOW)/6_final.v
-	sh scripts/scan_shift_sim.sh $(CURDIR)/$(FLOW)/6_final.v $(CURDIR)/$(FLOW)/scan_chains.txt
+check-scan-shift: $(FINAL).v
+	sh scripts/scan_shift_sim.sh $(CURDIR)/$(FINAL).v $(CURDIR)/$(FLOW)/scan_chains.txt
 
 # early static drop on the globally routed database
 ir-estimate: $(FLOW)/6_1_grt.odb
@@ -104,7 +106,7 @@ ir-estimate: $(FLOW)/6_1_grt.odb
 
 # the whole design from RTL to GDS, then the sign-off command and the own checks
 # The own checks run even when the sign-off command fails, and make signoff fails if either does.
-signoff: $(FLOW)/6_final.gds
+signoff: $(FINAL).gds
 	signoff run signoff/fde.toml -j 8; echo $$? > $(FLOW)/signoff.status
 	$(MAKE) -k own-checks; echo $$? > $(FLOW)/own_checks.status
 	test "$$(cat $(FLOW)/signoff.status) $$(cat $(FLOW)/own_checks.status)" = "0 0"

@@ -701,7 +701,12 @@ Clock tree
 ``clk_core`` is distributed by a balanced tree from the die centre, fed from
 the middle of the south edge. The tree is built for a clock-pin slew of at
 most 60 ps at the slow corner, and registers on port paths stay within 30 ps
-of their mean arrival. The 18 macros are clocked from an early branch, 64 to
+of their mean arrival. The port reaches the roots of the register tree and of
+the clock-gate tree through a trunk of repeaters every 30 um, since the tree
+builder leaves that wire unbuffered. A leaf net has at most 12 loads, tree
+wires over 60 um are repeated, and the clock gates are the kit's LVT ICGx4 in
+the layout (ICGx1 in the RTL). The gated registers are brought to the mean
+arrival of the free ones by repeaters ahead of the clock-gate tree. The 18 macros are clocked from an early branch, 64 to
 78 ps ahead of their neighbouring registers at the fast corner, which is 90 to
 120 ps at the slow one. The fakeram inputs need about 50 ps of hold, and the
 lead gives that margin without a delay chain on every input. It costs only the

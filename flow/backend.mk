@@ -3,13 +3,14 @@ CELL_GDS := $(foreach flavour,L R SL,$(KIT)/gds/asap7sc7p5t_28_$(flavour)_220121
 CELL_LEFS := $(foreach flavour,L R SL,$(KIT)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef)
 MACRO_LEFS := $(foreach macro,fakeram_256x64 fakeregfile_128x64 fakeregfile_64x64,$(KIT)/lef/$(macro).lef)
 
-.PHONY: scan cts global_route route gds picture check-backend
+.PHONY: scan cts global_route route eco gds picture check-backend
 
 scan: $(FLOW)/5_1_scan.odb
 cts: $(FLOW)/5_cts.odb $(FLOW)/cts_clock_slew.txt
 global_route: $(FLOW)/6_1_grt.odb
 route: $(FLOW)/6_final.odb
-gds: $(FLOW)/6_final.gds
+eco: $(FINAL).odb
+gds: $(FINAL).gds
 picture: runs/fde_layout.png
 
 $(FLOW)/scan.stamp: flow/scan_stitch.py $(FLOW)/4_place.odb FORCE
@@ -41,7 +42,16 @@ $(FLOW)/route.stamp: flow/detail_route.tcl $(FLOW)/6_1_grt.odb FORCE
 
 $(FLOW)/6_final.odb $(FLOW)/6_final.def $(FLOW)/6_final.v: $(FLOW)/route.stamp
 	$(OPENROAD) -log $(FLOW)/detail_route.log flow/detail_route.tcl
-	$(OPENROAD) -log $(FLOW)/final_report.log flow/final_report.tcl
+	STAGE=6_final $(OPENROAD) -log $(FLOW)/route_report.log flow/final_report.tcl
+
+# The last violations are repaired on the routed database, with extracted parasitics, and only the nets that
+# changed are routed again.
+$(FLOW)/eco.stamp: flow/eco.tcl flow/clock_report.tcl $(TIMING_SETUP) $(FLOW)/6_final.odb FORCE
+	$(stamp)
+
+$(FINAL).odb $(FINAL).def $(FINAL).v: $(FLOW)/eco.stamp
+	$(OPENROAD) -log $(FLOW)/eco.log flow/eco.tcl
+	STAGE=7_eco $(OPENROAD) -log $(FLOW)/final_report.log flow/final_report.tcl
 
 # The technology file names every LEF by its full path, because KLayout would otherwise look for them beside the
 # DEF and stream the layout without its vias.
@@ -51,15 +61,15 @@ $(FLOW)/klayout.lyt: $(KIT)/KLayout/asap7.lyt
 
 # The kit's macros are abstracts with no layout, so their cells stay empty in the stream, as in the platform's
 # own flow.
-$(FLOW)/6_final.gds: $(FLOW)/6_final.def $(FLOW)/klayout.lyt
-	GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=fde -rd in_def=$(FLOW)/6_final.def \
+$(FLOW)/%.gds: $(FLOW)/%.def $(FLOW)/klayout.lyt
+	GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=fde -rd in_def=$< \
 		-rd in_files="$(CELL_GDS)" -rd seal_file= -rd layer_map= -rd out_file=$@ \
 		-rd tech_file=$(FLOW)/klayout.lyt -r $(FLOW_HOME)/util/def2stream.py > $(FLOW)/gds.log 2>&1 \
 		|| { tail -20 $(FLOW)/gds.log; exit 1; }
 
-runs/fde_layout.png: $(FLOW)/6_final.gds flow/picture.py
-	$(PYTHON_EXE) flow/picture.py $(FLOW)/6_final.gds $@
+runs/fde_layout.png: $(FINAL).gds flow/picture.py
+	$(PYTHON_EXE) flow/picture.py $(FINAL).gds $@
 
-check-backend: $(FLOW)/6_final.odb
-	for mode in func shift; do MODE=$$mode ODB=$(FLOW)/6_final.odb $(OPENROAD) scripts/clock_slew.tcl || exit 1; done
-	sh scripts/scan_shift_sim.sh $(CURDIR)/$(FLOW)/6_final.v $(CURDIR)/$(FLOW)/scan_chains.txt
+check-backend: $(FINAL).odb
+	for mode in func shift; do MODE=$$mode ODB=$(FINAL).odb $(OPENROAD) scripts/clock_slew.tcl || exit 1; done
+	sh scripts/scan_shift_sim.sh $(CURDIR)/$(FINAL).v $(CURDIR)/$(FLOW)/scan_chains.txt

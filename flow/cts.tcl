@@ -7,6 +7,21 @@ set_dont_use [get_lib_cells {*/*x1p*_ASAP7* */*xp*_ASAP7* */DFFHQx4* */*_ASAP7_7
 set block [ord::get_db_block]
 set db [ord::get_db]
 
+# Tree buffers that land in a shared macro channel, which has no rows, can be further from a free site than the
+# legalizer's default reach.
+set displacement {2000 400}
+
+# clock gates
+# The RTL's ICGx1 in RVT is replaced by the LVT ICGx4, which has the same pins and function and drives the root
+# buffer of its gated tree with less delay and slew. The RTL keeps ICGx1.
+set gate_master [$db findMaster ICGx4_ASAP7_75t_L]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "ICGx1_ASAP7_75t_R"} {
+        $inst swapMaster $gate_master
+    }
+}
+detailed_placement -max_displacement $displacement
+
 # macro clock pins off the tree
 # The tree builder would give the 18 macros a tree of their own with an arrival of its choosing. They are taken off
 # here and hung on the finished tree further up, so that they are clocked ahead of the registers around them.
@@ -28,19 +43,153 @@ foreach inst [$block getInsts] {
 
 # tree
 # Wires are estimated at the resistance of M5, where the tree is routed, not at the platform's blended value.
+# The tree builder takes the design's fanout limit as the most leaf buffers on one net of its lowest level, which
+# otherwise reaches 19 and breaks the clock slew limit there. The limit is lifted again once the tree is built.
+# BUFx12 at the leaves has half the input capacitance of BUFx16f.
 set_wire_rc -clock -layer M5
+set_max_fanout 12 [current_design]
 clock_tree_synthesis \
     -root_buf BUFx16f_ASAP7_75t_L \
     -buf_list {BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L} \
     -sink_clustering_enable \
-    -sink_clustering_size 20 \
+    -sink_clustering_size 12 \
     -sink_clustering_max_diameter 40 \
+    -sink_clustering_buffer BUFx12_ASAP7_75t_L \
     -distance_between_buffers 50 \
     -repair_clock_nets
+set_max_fanout 100000 [current_design]
 set_propagated_clock [all_clocks]
+
+# port to root
+# The tree builder leaves the wire from the port to its root buffers unbuffered, 70 to 100 um. It gets a trunk of
+# repeaters to the centre of the roots, and a branch of equal stage count to each root.
+set trunk_span 30.0
+set trunk_master [$db findMaster BUFx16f_ASAP7_75t_L]
+set repeater_count 0
+set dbu [$block getDbUnitsPerMicron]
+
+proc add_repeaters {net x0 y0 x1 y1 count} {
+    global block trunk_master repeater_count
+    for {set stage 0} {$stage < $count} {incr stage} {
+        set fraction [expr {double($stage) / $count}]
+        set buffer [odb::dbInst_create $block $trunk_master clock_trunk_$repeater_count]
+        set next [odb::dbNet_create $block clock_trunk_$repeater_count]
+        incr repeater_count
+        $next setSigType CLOCK
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm Y] connect $next
+        $buffer setLocation [expr {int($x0 + ($x1 - $x0) * $fraction)}] [expr {int($y0 + ($y1 - $y0) * $fraction)}]
+        $buffer setPlacementStatus PLACED
+        set net $next
+    }
+    return $net
+}
+
+set port [$block findBTerm clk_core]
+set port_net [$port getNet]
+set port_box [$port getBBox]
+set port_x [expr {([$port_box xMin] + [$port_box xMax]) / 2}]
+set port_y [$port_box yMax]
+set roots {}
+foreach iterm [$port_net getITerms] {
+    set box [[$iterm getInst] getBBox]
+    lappend roots [list $iterm [$box xMin] [$box yMin]]
+}
+set centre_x [expr {[tcl::mathop::+ {*}[lmap root $roots {lindex $root 1}]] / [llength $roots]}]
+set centre_y [expr {[tcl::mathop::+ {*}[lmap root $roots {lindex $root 2}]] / [llength $roots]}]
+set trunk_stages [expr {int(ceil((abs($centre_x - $port_x) + abs($centre_y - $port_y)) / double($dbu) / $trunk_span))}]
+set branch_stages 0
+foreach root $roots {
+    lassign $root iterm x y
+    set length [expr {(abs($x - $centre_x) + abs($y - $centre_y)) / double($dbu)}]
+    set branch_stages [expr {max($branch_stages, int(ceil($length / $trunk_span)))}]
+    $iterm disconnect
+}
+set trunk_net [add_repeaters $port_net $port_x $port_y $centre_x $centre_y $trunk_stages]
+foreach root $roots {
+    lassign $root iterm x y
+    $iterm connect [add_repeaters $trunk_net $centre_x $centre_y $x $y $branch_stages]
+}
+puts "cts: $trunk_stages trunk and $branch_stages branch repeaters from the port to [llength $roots] root buffers"
+
+# Wires over 60 um inside the tree are repeated.
+repair_clock_nets -max_wire_length 60
 estimate_parasitics -placement
 
 source flow/clock_report.tcl
+
+# gated against free registers
+# The tree builder balances the tree of the clock gates against the register tree coarsely, which left the gated
+# registers 30 to 40 ps early at the slow corner. The root branch on the early side gets one repeater for each
+# 10 ps between the two means at the fast corner.
+proc behind_gate {iterm} {
+    while {1} {
+        set source ""
+        foreach other [[$iterm getNet] getITerms] {
+            if {[$other isOutputSignal]} {
+                set source [$other getInst]
+            }
+        }
+        if {$source eq ""} {
+            return 0
+        }
+        if {[string match ICG* [[$source getMaster] getName]]} {
+            return 1
+        }
+        set iterm [$source findITerm A]
+    }
+}
+
+proc feeds_gate {inst} {
+    set nets [list [[$inst findITerm Y] getNet]]
+    while {[llength $nets] > 0} {
+        set net [lindex $nets 0]
+        set nets [lrange $nets 1 end]
+        foreach iterm [$net getITerms] {
+            set master [[[$iterm getInst] getMaster] getName]
+            if {![$iterm isInputSignal]} {
+                continue
+            } elseif {[string match ICG* $master]} {
+                return 1
+            } elseif {[string match BUF* $master] && [[[$iterm getInst] findITerm Y] getNet] ne "NULL"} {
+                lappend nets [[[$iterm getInst] findITerm Y] getNet]
+            }
+        }
+    }
+    return 0
+}
+
+set gated_sum 0.0
+set gated_count 0
+set free_sum 0.0
+set free_count 0
+foreach inst [$block getInsts] {
+    if {![is_register $inst] || [clock_of [$inst getName]] ne "clk_core"} {
+        continue
+    }
+    set late [lindex [arrival [$inst getName]/CLK fast] 1]
+    if {[behind_gate [$inst findITerm CLK]]} {
+        set gated_sum [expr {$gated_sum + $late}]
+        incr gated_count
+    } else {
+        set free_sum [expr {$free_sum + $late}]
+        incr free_count
+    }
+}
+set gap [expr {$free_sum / $free_count - $gated_sum / $gated_count}]
+set stage_fast 10.0
+set pads [expr {int(round(abs($gap) / $stage_fast))}]
+foreach root $roots {
+    lassign $root iterm x y
+    if {$pads > 0 && (($gap > 0) == [feeds_gate [$iterm getInst]])} {
+        set net [$iterm getNet]
+        $iterm disconnect
+        $iterm connect [add_repeaters $net $x $y $x $y $pads]
+        puts [format "cts: %d repeaters ahead of %s, gated registers were %.1f ps ahead at the fast corner" \
+            $pads [[$iterm getInst] getName] $gap]
+    }
+}
+estimate_parasitics -placement
 
 proc centre {inst} {
     set box [$inst getBBox]
@@ -217,7 +366,6 @@ set target_lead 75.0
 set stage_delay 8.0
 set wire_delay 0.35
 set repeater_span 50.0
-set dbu [$block getDbUnitsPerMicron]
 set branch_buffer [$db findMaster BUFx16f_ASAP7_75t_L]
 set buffer_count 0
 
@@ -257,7 +405,7 @@ set pad_delay 12.0
 set trunk_delay 10.0
 set trunk_count 0
 for {set round 0} {$round < 6} {incr round} {
-    detailed_placement
+    detailed_placement -max_displacement $displacement
     estimate_parasitics -placement
     set fast_leads [macro_leads fast]
     set changed 0
@@ -306,7 +454,7 @@ if {[[[$macro_root findITerm Y] getNet] getITermCount] == 0} {
     odb::dbNet_destroy $net
 }
 
-detailed_placement
+detailed_placement -max_displacement $displacement
 estimate_parasitics -placement
 set slow_leads [macro_leads slow]
 set outside 0
@@ -331,7 +479,7 @@ estimate_parasitics -placement
 # repair
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -hold -setup_margin 20 -hold_margin 10 -repair_tns 100
-detailed_placement
+detailed_placement -max_displacement $displacement
 check_placement -verbose
 global_connect
 

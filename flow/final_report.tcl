@@ -1,5 +1,6 @@
 source flow/corners.tcl
-read_db build/flow/6_final.odb
+set stage [expr {[info exists ::env(STAGE)] ? $::env(STAGE) : "6_final"}]
+read_db build/flow/$stage.odb
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc
 source flow/clock_report.tcl
@@ -8,13 +9,13 @@ source flow/clock_report.tcl
 # Extraction does not annotate the timer directly, so the result goes through a SPEF file read for each corner.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $kit/rcx_patterns.rules
-write_spef build/flow/6_final.spef
+write_spef build/flow/$stage.spef
 foreach corner {slow fast} {
-    read_spef -corner $corner build/flow/6_final.spef
+    read_spef -corner $corner build/flow/$stage.spef
 }
 
-clock_report build/flow/final_clock.rpt
-mode_reports build/flow/final_timing.rpt
+clock_report build/flow/${stage}_clock.rpt
+mode_reports build/flow/${stage}_timing.rpt
 
 # signal wire length
 set length 0
@@ -23,6 +24,6 @@ foreach net [[ord::get_db_block] getNets] {
         incr length [[$net getWire] getLength]
     }
 }
-set report [open build/flow/final_timing.rpt a]
+set report [open build/flow/${stage}_timing.rpt a]
 puts $report [format "wire length %.0f um" [expr {$length / double([[ord::get_db_block] getDbUnitsPerMicron])}]]
 close $report

@@ -123,12 +123,15 @@ for edge, anchor, fraction, entries in macro_rows:
     for (inst, facing), offset in zip(members, offsets):
         master = inst.getMaster()
         x = snap(west + offset - core[0]) + core[0]
-        y = core[1] if edge == "south" else core[3] - microns(master.getHeight())
+        y = core[1] + 0.3 if edge == "south" else core[3] - microns(master.getHeight()) - 0.3
         orient = "MY" if facing == "east" else "R0"
-        inst.setOrient(orient)
-        inst.setLocation(dbu(x), dbu(y))
+        # place_macro moves the macro to the nearest place where its pins lie on the routing tracks. Pins off
+        # their tracks left some of them with no path out in detailed routing.
+        design.evalTclString(f"place_macro -macro_name {{{inst.getName()}}} -location {{{x:.3f} {y:.3f}}}"
+                             f" -orientation {orient}")
         inst.setPlacementStatus("FIRM")
-        placed[inst.getName()] = (x, y, orient)
+        location = inst.getLocation()
+        placed[inst.getName()] = (microns(location[0]), microns(location[1]), orient)
 
 unplaced = [m.getName() for m in macros if m.getName() not in placed]
 if unplaced:

@@ -48,7 +48,7 @@ foreach inst [$block getInsts] {
         if {![on_row $x $y]} {
             # a shared channel has no rows, so the tie goes below or above the macro row instead
             set core [$block getCoreArea]
-            if {[$macro yMax] >= [$core yMax]} {
+            if {[$macro yMin] + [$macro yMax] > [$core yMin] + [$core yMax]} {
                 set y [expr {[$macro yMin] - int(3.0 * $dbu)}]
             } else {
                 set y [expr {[$macro yMax] + int(3.0 * $dbu)}]

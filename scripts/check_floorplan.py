@@ -11,6 +11,7 @@ minimum_channel = 8.0
 minimum_band = 26.0
 row_halo = 2.0
 pin_front = 4.5
+edge_tolerance = 0.5
 port_edges = [
     ("in_*", "west"), ("out_*", "east"),
     ("reg_*", "north"), ("clk_reg", "north"), ("rst_reg_n", "north"),
@@ -78,8 +79,9 @@ for inst in macros:
         fail(f"{name} is {inst.getPlacementStatus()}, not fixed")
     if box.xMin() < core.xMin() or box.xMax() > core.xMax() or box.yMin() < core.yMin() or box.yMax() > core.yMax():
         fail(f"{name} lies outside the core")
-    if box.yMin() != core.yMin() and box.yMax() != core.yMax():
-        fail(f"{name} is not flush with the north or south core edge")
+    # macros sit on the core edge, moved inward only as far as their pins need to lie on the tracks
+    if box.yMin() - core.yMin() > edge_tolerance * scale and core.yMax() - box.yMax() > edge_tolerance * scale:
+        fail(f"{name} is more than {edge_tolerance} um from the north and the south core edge")
     if inst.getOrient() not in ("R0", "MY"):
         fail(f"{name} has orientation {inst.getOrient()}, which turns its pin edge away from east and west")
 for first in macros:
@@ -145,8 +147,8 @@ for inst in macros:
         fail(f"{name}: channel of {um(front):.2f} um in front of its {edge} pin edge")
 
 # middle band
-north = [inst for inst in macros if boxes[inst.getName()].yMax() == core.yMax()]
-south = [inst for inst in macros if boxes[inst.getName()].yMin() == core.yMin()]
+north = [inst for inst in macros if core.yMax() - boxes[inst.getName()].yMax() <= edge_tolerance * scale]
+south = [inst for inst in macros if boxes[inst.getName()].yMin() - core.yMin() <= edge_tolerance * scale]
 narrowest = um(core.dy())
 for upper in north:
     for lower in south:

@@ -3,12 +3,12 @@ design = "design.json"
 patience = 4
 
 [vars]
-stage = "6_final"
+stage = "7_eco"
 
 [files]
 synth = "build/flow/1_synth.v"
 odb = "build/flow/$stage.odb"
-gds = "build/flow/6_final.gds"
+gds = "build/flow/$stage.gds"
 
 [[mode]]
 name = "func"
