@@ -9,7 +9,7 @@ scan: $(FLOW)/5_1_scan.odb
 cts: $(FLOW)/5_cts.odb $(FLOW)/cts_clock_slew.txt
 global_route: $(FLOW)/6_1_grt.odb
 route: $(FLOW)/6_final.odb
-eco: $(FINAL).odb
+eco: $(FLOW)/7_eco.odb
 gds: $(FINAL).gds
 picture: runs/fde_layout.png
 
@@ -40,16 +40,22 @@ $(FLOW)/6_1_grt.odb: $(FLOW)/grt.stamp
 $(FLOW)/route.stamp: flow/detail_route.tcl $(FLOW)/6_1_grt.odb FORCE
 	$(stamp)
 
-$(FLOW)/6_final.odb $(FLOW)/6_final.def $(FLOW)/6_final.v: $(FLOW)/route.stamp
+$(FLOW)/6_route.odb: $(FLOW)/route.stamp
 	$(OPENROAD) -log $(FLOW)/detail_route.log flow/detail_route.tcl
+
+$(FLOW)/fill.stamp: flow/fill.tcl $(FLOW)/6_route.odb FORCE
+	$(stamp)
+
+$(FLOW)/6_final.odb $(FLOW)/6_final.def $(FLOW)/6_final.v: $(FLOW)/fill.stamp
+	$(OPENROAD) -log $(FLOW)/fill.log flow/fill.tcl
 	STAGE=6_final $(OPENROAD) -log $(FLOW)/route_report.log flow/final_report.tcl
 
 # The last violations are repaired on the routed database, with extracted parasitics, and only the nets that
-# changed are routed again.
+# changed are routed again. The stage is not yet part of the sign-off chain: FINAL still names the routed database.
 $(FLOW)/eco.stamp: flow/eco.tcl flow/clock_report.tcl $(TIMING_SETUP) $(FLOW)/6_final.odb FORCE
 	$(stamp)
 
-$(FINAL).odb $(FINAL).def $(FINAL).v: $(FLOW)/eco.stamp
+$(FLOW)/7_eco.odb $(FLOW)/7_eco.def $(FLOW)/7_eco.v: $(FLOW)/eco.stamp
 	$(OPENROAD) -log $(FLOW)/eco.log flow/eco.tcl
 	STAGE=7_eco $(OPENROAD) -log $(FLOW)/final_report.log flow/final_report.tcl
 

@@ -12,14 +12,3 @@ detailed_route \
     -verbose 1
 check_antennas
 write_db build/flow/6_route.odb
-
-# fill
-# Plain fillers only. Decap cells put in after routing can break the spacing to the wires already there.
-filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
-check_placement -verbose
-global_connect
-
-# outputs
-write_db build/flow/6_final.odb
-write_def build/flow/6_final.def
-write_verilog build/flow/6_final.v

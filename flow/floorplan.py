@@ -1,5 +1,4 @@
 import fnmatch
-import math
 import os
 
 import odb
@@ -8,7 +7,6 @@ from openroad import Design, Tech
 kit = os.path.join(os.environ["FLOW_HOME"], "platforms", "asap7")
 out = "build/flow"
 
-utilization = 0.52
 aspect = 2.5
 row_height = 0.27
 site_width = 0.054
@@ -47,10 +45,9 @@ macros = [inst for inst in block.getInsts() if inst.getMaster().isBlock()]
 cell_area = sum(microns(i.getMaster().getWidth()) * microns(i.getMaster().getHeight())
                 for i in block.getInsts() if not i.getMaster().isBlock())
 macro_area = sum(microns(i.getMaster().getWidth()) * microns(i.getMaster().getHeight()) for i in macros)
-core_area = (cell_area + macro_area) / utilization
-
-# an even row count keeps the width on the site grid at exactly 2.5 times the height.
-rows = 2 * round(math.sqrt(core_area / aspect) / row_height / 2)
+# The outline is pinned at RTL freeze: 526 rows, the count that 52% of cells and macros gave for the frozen
+# netlist. An even row count keeps the width on the site grid at exactly 2.5 times the height.
+rows = 526
 height = rows * row_height
 width = aspect * height
 margin_y = 8 * row_height

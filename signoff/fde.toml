@@ -3,7 +3,7 @@ design = "design.json"
 patience = 4
 
 [vars]
-stage = "7_eco"
+stage = "6_final"
 
 [files]
 synth = "build/flow/1_synth.v"
