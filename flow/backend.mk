@@ -8,7 +8,7 @@ MACRO_LEFS := $(foreach macro,fakeram_256x64 fakeregfile_128x64 fakeregfile_64x6
 scan: $(FLOW)/5_1_scan.odb
 cts: $(FLOW)/5_cts.odb $(FLOW)/cts_clock_slew.txt
 global_route: $(FLOW)/6_1_grt.odb
-route: $(FLOW)/6_final.odb
+route: $(FLOW)/6_final.odb $(FLOW)/6_final_timing.rpt
 eco: $(FLOW)/7_eco.odb
 gds: $(FINAL).gds
 picture: runs/fde_layout.png
@@ -48,7 +48,10 @@ $(FLOW)/fill.stamp: flow/fill.tcl $(FLOW)/6_route.odb FORCE
 
 $(FLOW)/6_final.odb $(FLOW)/6_final.def $(FLOW)/6_final.v: $(FLOW)/fill.stamp
 	$(OPENROAD) -log $(FLOW)/fill.log flow/fill.tcl
-	STAGE=6_final $(OPENROAD) -log $(FLOW)/route_report.log flow/final_report.tcl
+
+# timing and clocks on extracted parasitics, kept apart from the stage so that a failed report leaves the database
+$(FLOW)/%_timing.rpt: $(FLOW)/%.odb flow/final_report.tcl flow/clock_report.tcl
+	STAGE=$* $(OPENROAD) -log $(FLOW)/$*_report.log flow/final_report.tcl
 
 # The last violations are repaired on the routed database, with extracted parasitics, and only the nets that
 # changed are routed again. The stage is not yet part of the sign-off chain: FINAL still names the routed database.
@@ -57,7 +60,6 @@ $(FLOW)/eco.stamp: flow/eco.tcl flow/clock_report.tcl $(TIMING_SETUP) $(FLOW)/6_
 
 $(FLOW)/7_eco.odb $(FLOW)/7_eco.def $(FLOW)/7_eco.v: $(FLOW)/eco.stamp
 	$(OPENROAD) -log $(FLOW)/eco.log flow/eco.tcl
-	STAGE=7_eco $(OPENROAD) -log $(FLOW)/final_report.log flow/final_report.tcl
 
 # The technology file names every LEF by its full path, because KLayout would otherwise look for them beside the
 # DEF and stream the layout without its vias.

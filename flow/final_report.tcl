@@ -16,14 +16,3 @@ foreach corner {slow fast} {
 
 clock_report build/flow/${stage}_clock.rpt
 mode_reports build/flow/${stage}_timing.rpt
-
-# signal wire length
-set length 0
-foreach net [[ord::get_db_block] getNets] {
-    if {[$net getSigType] in {SIGNAL CLOCK} && [$net getWire] ne "NULL"} {
-        incr length [[$net getWire] getLength]
-    }
-}
-set report [open build/flow/${stage}_timing.rpt a]
-puts $report [format "wire length %.0f um" [expr {$length / double([[ord::get_db_block] getDbUnitsPerMicron])}]]
-close $report

@@ -57,9 +57,16 @@ yosys -q -l "$out/cells.log" -c "$out/cells.tcl" >/dev/null || fail "cell models
 grep -o -E '^\s*(TAPCELL|FILLER|DECAP)\w*' "$netlist" | sort -u |
     awk '{ print "module " $1 " ();\nendmodule" }' >"$out/physical.v"
 
+# Liberty gives the clock gates no function, and the layout may use other sizes and flavours than the RTL's
+# ICGx1, so each one used gets a copy of that model under its own name.
+grep -o -E '^\s*ICG\w*' "$netlist" | sort -u | sed 's/^ *//' | while read -r gate; do
+    sed "s/ICGx1_ASAP7_75t_R/$gate/" "$root/tb/models/ICGx1_ASAP7_75t_R.v"
+done >"$out/gates.v"
+[ -s "$out/gates.v" ] || fail "no clock gate in $netlist"
+
 iverilog -g2012 -o "$out/fde_scan.vvp" -s fde_scan_tb \
     "$root/tests/scan/fde_scan_tb.sv" "$netlist" "$out/cells.v" "$out/physical.v" \
-    "$root/tb/models/ICGx1_ASAP7_75t_R.v" "$root"/rtl/models/*.v \
+    "$out/gates.v" "$root"/rtl/models/*.v \
     >"$out/compile.log" 2>&1 || fail "iverilog, see $out/compile.log"
 
 timeout 1800 vvp -n "$out/fde_scan.vvp" $(cat "$out/plusargs.txt") >"$out/sim.log" 2>&1
