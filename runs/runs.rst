@@ -100,3 +100,30 @@ stage.
      -
      - 20,633
      - 07-detail-route.rst
+   * - Rows kept out of pin fronts, ties in front of pins
+     - detailed route, stopped by DRT-0255 at the same pins
+     - +9
+     - 0.0
+     - +2.7
+     - 0
+     -
+     -
+     - 09-pin-access.rst
+   * - Macros on their pin tracks, repeater trunk and fanout 12 in the tree
+     - global route, repaired
+     - +8.5
+     - 0.0
+     - +2.1
+     - 0
+     -
+     -
+     - 11-routed.rst
+   * - Same
+     - detailed route, fill, sign-off on extracted parasitics
+     - +0.1
+     - 0.0
+     - -19.0
+     - 0
+     - 0
+     - 20,824
+     - 11-routed.rst

@@ -9,60 +9,92 @@ phase-corrected as 16-bit I/Q, one sample per cycle. It is one flat ASAP7
 block with 18 SRAM macros, for 1.10 GHz (550 Mbaud), with a later 1.14 GHz
 revision by timing ECO.
 
-![placed layout](runs/placement.png)
+![routed layout](runs/fde_layout.png)
 
 ## Targets and results
 
 | Target | Specification | Result | Run |
 | --- | --- | --- | --- |
-| Core clock | 1.10 GHz (909 ps), slow corner, 5% OCV | After global route: worst slack +9.4 ps, TNS 0 in `func`; `shift` met. Not yet on extracted parasitics | runs/06-global-route.rst |
+| Core clock | 1.10 GHz (909 ps), slow corner, 5% OCV | Sign-off on the routed design: setup +0.12 ps, TNS 0 in `func`; `shift` met | runs/11-routed.rst |
+| Hold | 8 ps uncertainty | Sign-off: fails, -3.1 ps (slow), -13.0 ps (typical), -19.0 ps (fast, 74 endpoints, -0.233 ns in all) in `func` and `shift` | runs/11-routed.rst |
 | Raised clock | 1.14 GHz (877 ps) by ECO | Not started | |
 | Throughput | 1 sample per cycle | 1.0000 (bench run `workload`) | sign-off bench |
 | Latency | constant, at most 3,232 cycles | 2,185 / 2,697 / 3,209 cycles at P = 2 / 3 / 4, spread 0 | sign-off bench |
 | Function | every output against the model | 11 bench runs bit for bit | sign-off bench |
 | Coverage | 90% of lines and branches | passes | sign-off coverage |
 | Mutants | 85% of 30, 70% of 20 in control | 27 of 30, 14 of 20 | sign-off mutants |
-| Size | about 50,000 cells (limit 150,000 after synthesis) | 137,257 after synthesis at W = 12 | runs/03-hierarchical-mapping.rst |
-| Outline | 2.5:1, 52% at the floorplan | 355.05 x 142.02 um core, 52.0% | runs/04-placement.rst |
-| Utilization | | 54.6% after placement, 57.3% after global route | runs/06-global-route.rst |
-| SLVT share | at most 32% of cells | 0.5% after global route | runs/06-global-route.rst |
-| Clock-pin slew | at most 60 ps at the slow corner | Fails: 105.5 ps worst, 225 pins over at the slow corner (global-route parasitics) | runs/05-clock-tree.rst, runs/06-global-route.rst |
-| Port register skew | within 30 ps of the mean | 28.4 ps slow, 23.2 ps fast | runs/06-global-route.rst |
-| Static IR drop | 3% per rail | Early estimate fails: 3.57% (VDD), 3.75% (VSS) at 571 mW from default activity | runs/08-ir-estimate.rst |
-| Hold | 8 ps uncertainty | After global route: +5.5 ps slow, +9.8 ps fast in `func` | runs/06-global-route.rst |
-| Macro clock lead | at least 60 ps at the fast corner (built for 64 to 78 ps) | 63.9 to 81.2 ps | runs/06-global-route.rst |
-| Routing | no overflow, no DRC | Global route without overflow; detailed route stopped on DRT-0255 at an accumulator's pin edge | runs/06-global-route.rst, runs/07-detail-route.rst |
+| Size | about 50,000 cells (limit 150,000 after synthesis) | 137,257 after synthesis at W = 12; 146,475 routed, without taps and fill | runs/03-hierarchical-mapping.rst, runs/11-routed.rst |
+| Outline | 2.5:1, 52% at the floorplan | core 355.05 x 142.02 um (50,424 um2), die 365.85 x 146.34 um (53,538 um2), 52.0%; pinned | runs/09-pin-access.rst |
+| Utilization | | 57.6% routed (58.0% with taps) | runs/11-routed.rst |
+| SLVT share | at most 32% of cells | 0.4% routed | runs/11-routed.rst |
+| Clock-pin slew | at most 60 ps at the slow corner | Fails: 110.1 ps worst at the slow corner, 34 pins over (extracted); 64.9 ps at typical in sign-off | runs/10-clock-slew.rst, runs/11-routed.rst |
+| Port register skew | within 30 ps of the mean | 13.5 ps in sign-off; 9.4 ps slow and 7.7 ps fast in the flow's report | runs/11-routed.rst |
+| Macro clock lead | at least 60 ps at the fast corner | 56.4 to 89.9 ps (extracted); one macro under 60 | runs/11-routed.rst |
+| Static IR drop | 3% per rail | Fails: 3.32% (VDD) and 3.09% (VSS) at the workload's 190.8 mW, worst at the delay-line macros | runs/11-routed.rst |
+| Routing | no overflow, no DRC | Global route without overflow; detailed route with no violation after 27 iterations | runs/11-routed.rst |
 
-The placement figures come from commit 8091c33 and the clock-tree and
-global-route figures from commit 9f426b1, each in the run named.
+The routed figures and the sign-off run come from commit 297c143, in
+the run named. The placement, clock-tree and global-route figures of runs 04
+to 08 come from commits 8091c33 and 9f426b1.
 
 Figures that depend on the memories rest on the kit's abstract, typical-only
 SRAM models and are estimates.
 
 ## Status
 
-The block is not signed off. The RTL, the reference model and the top-level
-testbench are complete, and the sign-off command's function checks (design,
-bench, coverage, mutants) pass; gate-level simulation and the crossing check
-pass on the placed netlist. The flow is closed through placement, and scan
-(16 chains, shift simulation passing), the clock tree and global route meet
-setup and hold at 1.10 GHz on estimated parasitics. Open, in the order they
-will be taken:
+The block is not signed off. The design was taken from RTL to GDS and the
+whole sign-off command was run on it. The verdict is SIGNOFF FAIL: 23 checks
+pass, among them DRC, LVS, routing, gate-level simulation, crossings and
+power, `rtl` and `ir` fail, and `slack`, `clocks` and `electrical` are open.
+The RTL is frozen: no report, review finding or failing test calls for a
+change, and from here on an RTL change needs one of those as its reason. The
+outline is pinned at 526 rows. Open, in the order they will be taken:
 
-- The clock tree misses the 60 ps clock-pin slew limit (105.5 ps at the slow
-  corner). The tree builder's balancing and the slew bound have to be met
-  together, which none of the trials in run 05 achieved.
-- Detailed routing stopped on DRT-0255 at the pins of one accumulator
-  (`u_est/u_acc0`), where the power grid's via stacks and the memory grid's
-  M5 straps sit in front of the pin edge. The grid must keep clear of every
-  macro pin edge before routing, fill and GDS can follow.
-- The full sign-off run (`make signoff`) on the routed design: gate-level
-  simulation, equivalence, crossings, timing with extracted parasitics, power
-  and IR drop, DRC and LVS.
+- Hold after routing misses by up to 19.0 ps at the fast corner, and the
+  `scan_mode` port net, which repair skipped because it is held by case
+  analysis, breaks the slew limit. The timing ECO stage (`make eco`,
+  `flow/eco.tcl`) repairs both on the routed database with extracted
+  parasitics and routes only the changed nets again. It is written and has
+  not been run.
+- The clock tree misses the 60 ps clock-pin slew limit in the `u_est` gated
+  tree, whose root drives its third level directly (110.1 ps at the slow
+  corner, 64.9 ps at typical in sign-off). The tree of run 10 removes that
+  class and met 60 ps at every pin on the earlier floorplan. On the current
+  floorplan it leaves the macro clock pins at up to 127 ps after global
+  route, because their branch end buffers cannot be placed in front of the
+  pins in a row-free channel, so it is not yet in the flow.
+- The static drop is 3.32% on VDD and 3.09% on VSS at the workload's power,
+  over the 3% limit, with its peak at the delay-line macros. The memory grid
+  has to be made denser over and around the macros.
+- The sign-off command's register match of the routed netlist against the RTL
+  (`rtl`) fails on 3,599 registers, mostly the address and enable registers
+  of the FFT and IFFT delay lines, while gate-level simulation of every bench
+  run and the netlist equivalence pass. The cause has not been analysed.
 - The hand-off views (LEF, Liberty, SPEF) and the 1.14 GHz ECO.
 
-The RTL is not frozen yet. signoff/pending lists every open sign-off item with
-its reason.
+signoff/pending lists every open sign-off item with its reason.
+
+## Own checks
+
+`make signoff` runs the sign-off command and then every own check, each as a
+target of its own (`make -k own-checks`), and fails if either does:
+
+| Check | Target | Result on the routed design |
+| --- | --- | --- |
+| No unknown control output after reset, four-state Icarus simulation | `check-xstate` | passes (6,000 cycles) |
+| Utilization at the floorplan and after routing | `check-utilization` | passes: 52.0% and 57.6% |
+| Vt mix, SLVT at most 32% of cells | `check-vt-mix` | passes: 0.4% |
+| Clock-pin slew at every tree pin, every corner and mode | `check-clock-slew` | fails: 34 pins over 60 ps at the slow corner, 110.1 ps worst, in the `u_est` gated tree |
+| Scan shift through all 16 chains on the final netlist | `check-scan-shift` | passes: 16 chains, longest 1,336 flops |
+| Early static drop with the specification's macro power | `ir-estimate` | fails: 3.57% and 3.75% at 571 mW from default activity (run 08) |
+
+Latency (constant, at most 3,232 cycles at each pilot spacing) and the spread
+of the port registers around their mean clock arrival are judged by the
+sign-off command itself, through the bench runs `p2` to `p4` with the goals
+`bench_max_latency_cycles` and `bench_max_latency_spread_cycles`, and through
+its `clocks` check with the goal `port_skew_ns`. The project adds no copy of
+those checks. The flow's clock report (`build/flow/6_final_clock.rpt`) gives
+the insertion delay and the port-register figures at each corner.
 
 ## Verification notes
 
@@ -108,9 +140,14 @@ draw (`found[172]` stuck at 0), which has not been analysed yet.
 The test command, which CI runs, is `make ci`: the model's tests, the sign-off
 command's function checks (lock, design, bench, coverage, mutants), the flow
 through global placement, an early sign-off run on the placed database and the
-floorplan check. `make place` builds the placed database, `make route` and
-`make gds` the back end, and `make signoff` the whole design followed by the
-sign-off command and the project's own checks. Results go under `build/`.
+floorplan check. The stages are `make synth`, `floorplan`, `pdn`,
+`global_place`, `place`, `scan`, `cts`, `global_route`, `route` (detailed
+route, fill and the extracted timing report) and `gds`, each saving its
+database under `build/flow/` and rerun only when the content of its inputs
+changes. `make eco` runs the timing ECO on the routed database.
+`make signoff` builds the whole design from RTL to GDS and runs the sign-off
+command and the project's own checks. Detailed routing takes about 75 minutes
+at 8 threads and needs about 45 GB of memory.
 
 Tools needed: the `signoff` sign-off command, OpenROAD, Yosys (with
 `read_slang`), Verilator, Icarus Verilog, KLayout, the ASAP7 platform of
