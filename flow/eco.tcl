@@ -42,16 +42,35 @@ proc net_pins {} {
 
 remove_fillers
 set before [net_pins]
+set block [ord::get_db_block]
+set masters [dict create]
+foreach inst [$block getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+}
 
 # repair
 global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -hold -setup_margin 5 -hold_margin 5 -repair_tns 100
+
+# Cells that kept their master are locked while the new and resized ones are legalized, so that as few nets as
+# possible lose their wires.
+set locked {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters $name]
+            && [dict get $masters $name] eq [[$inst getMaster] getName]} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
 detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
 check_placement -verbose
 
 set after [net_pins]
-set block [ord::get_db_block]
 set touched 0
 dict for {name pins} $after {
     if {![dict exists $before $name] || [dict get $before $name] ne $pins} {
@@ -71,7 +90,8 @@ detailed_route -output_drc build/flow/eco_drc.rpt -drc_report_iter_step 5 -verbo
 check_antennas
 
 # fill
-filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R
+    FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 check_placement -verbose
 global_connect
 
