@@ -619,9 +619,9 @@ Floorplan
 ---------
 
 The block is flat and rectangular, 2.5 times as wide as it is tall, with the
-data flowing from west to east. Its size follows from the synthesized netlist
+data flowing from west to east. Its size was set from the synthesized netlist
 at W = 12 and a starting utilization of 52%, counted as standard-cell area plus
-macro area over core area:
+macro area over core area, and is pinned from the RTL freeze on:
 
 .. list-table::
    :header-rows: 1
@@ -640,8 +640,10 @@ macro area over core area:
      - 365.85 x 146.34 um
 
 The core is split along its width into five regions that follow the data
-flow. Macros stand flush on the north and south core edges, so that the rows
+flow. Macros stand on the north and south core edges, so that the rows
 between them keep their taps, and the main path runs along the middle band.
+Each macro is moved inward from its edge by less than 0.5 um, as far as its
+pins need to lie on their M4 tracks.
 The band is at least 58 um high between the 42 um macros, against the 26 um
 minimum.
 
