@@ -20,8 +20,8 @@ revision by timing ECO.
 | Raised clock | 1.14 GHz (877 ps) by ECO | Not started | |
 | Throughput | 1 sample per cycle | 1.0000 (bench run `workload`) | sign-off bench |
 | Latency | constant, at most 3,232 cycles | 2,185 / 2,697 / 3,209 cycles at P = 2 / 3 / 4, spread 0 | sign-off bench |
-| Function | every output against the model | 11 bench runs bit for bit | sign-off bench |
-| Coverage | 90% of lines and branches | passes | sign-off coverage |
+| Function | every output against the model | 11 bench runs bit for bit, on the RTL and on the routed netlist | sign-off bench and gatesim |
+| Coverage | 90% of lines and branches | 99.7% of lines, 99.3% of branches | sign-off coverage |
 | Mutants | 85% of 30, 70% of 20 in control | 27 of 30, 14 of 20 | sign-off mutants |
 | Size | about 50,000 cells (limit 150,000 after synthesis) | 137,257 after synthesis at W = 12; 146,475 routed, without taps and fill | runs/03-hierarchical-mapping.rst, runs/11-routed.rst |
 | Outline | 2.5:1, 52% at the floorplan | core 355.05 x 142.02 um (50,424 um2), die 365.85 x 146.34 um (53,538 um2), 52.0%; pinned | runs/09-pin-access.rst |
@@ -31,7 +31,7 @@ revision by timing ECO.
 | Port register skew | within 30 ps of the mean | 13.5 ps in sign-off; 9.4 ps slow and 7.7 ps fast in the flow's report | runs/11-routed.rst |
 | Macro clock lead | at least 60 ps at the fast corner | 56.4 to 89.9 ps (extracted); one macro under 60 | runs/11-routed.rst |
 | Static IR drop | 3% per rail | Fails: 3.32% (VDD) and 3.09% (VSS) at the workload's 190.8 mW, worst at the delay-line macros | runs/11-routed.rst |
-| Routing | no overflow, no DRC | Global route without overflow; detailed route with no violation after 27 iterations | runs/11-routed.rst |
+| Routing | no overflow, no DRC | Global route without overflow; detailed route with no violation after 27 iterations; sign-off routing, DRC and LVS pass | runs/11-routed.rst |
 
 The routed figures and the sign-off run come from commit 297c143, in
 the run named. The placement, clock-tree and global-route figures of runs 04
