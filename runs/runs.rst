@@ -127,3 +127,12 @@ stage.
      - 0
      - 20,824
      - 11-routed.rst
+   * - Same, timing ECO on extracted parasitics
+     - ECO repair, detailed route stopped (segmentation fault)
+     -
+     -
+     -
+     -
+     - 3,787,576 after the first pass
+     -
+     - 12-eco.rst

@@ -54,8 +54,9 @@ outline is pinned at 526 rows. Open, in the order they will be taken:
   `scan_mode` port net, which repair skipped because it is held by case
   analysis, breaks the slew limit. The timing ECO stage (`make eco`,
   `flow/eco.tcl`) repairs both on the routed database with extracted
-  parasitics and routes only the changed nets again. It is written and has
-  not been run.
+  parasitics (16 slew buffers, 34 Vt swaps and 208 hold buffers), but its
+  detailed route stopped with 3.8 million violations and a segmentation
+  fault (run 12), so no repaired database exists yet.
 - The clock tree misses the 60 ps clock-pin slew limit in the `u_est` gated
   tree, whose root drives its third level directly (110.1 ps at the slow
   corner, 64.9 ps at typical in sign-off). The tree of run 10 removes that
