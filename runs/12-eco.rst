@@ -1,7 +1,7 @@
 Run 12: first timing ECO on the routed database
 ===============================================
 
-``make eco`` (``flow/eco.tcl``, commit 9cffc4a and later) read the routed
+``make eco`` (``flow/eco.tcl`` of commit d997f70) read the routed
 database of run 11, extracted it, and repaired on those parasitics with
 ``scan_en`` and ``scan_mode`` released from case analysis:
 
