@@ -1,6 +1,6 @@
 FLOW := build/flow
 # the database that the sign-off command and the own checks read
-FINAL := $(FLOW)/6_final
+FINAL := $(FLOW)/7_eco
 OPENROAD := openroad -no_init -exit
 OPENROAD_PYTHON := openroad -no_init -exit -python
 CORE_PERIOD ?= 909

@@ -10,7 +10,7 @@ cts: $(FLOW)/5_cts.odb $(FLOW)/cts_clock_slew.txt
 clock_nets: $(FLOW)/5_2_clock.odb
 global_route: $(FLOW)/6_1_grt.odb
 route: $(FLOW)/6_final.odb $(FLOW)/6_final_timing.rpt
-eco: $(FLOW)/7_eco.odb
+eco: $(FLOW)/7_eco.odb $(FLOW)/7_eco_timing.rpt
 gds: $(FINAL).gds
 picture: runs/fde_layout.png
 
@@ -61,13 +61,19 @@ $(FLOW)/6_final.odb $(FLOW)/6_final.def $(FLOW)/6_final.v: $(FLOW)/fill.stamp
 $(FLOW)/%_timing.rpt: $(FLOW)/%.odb flow/final_report.tcl flow/clock_report.tcl
 	STAGE=$* $(OPENROAD) -log $(FLOW)/$*_report.log flow/final_report.tcl
 
-# The last violations are repaired on the routed database, with extracted parasitics, and only the nets that
-# changed are routed again. The stage is not yet part of the sign-off chain: FINAL still names the routed database.
+# The last violations are repaired on the routed database with extracted parasitics (eco.tcl), and the design is
+# then routed again from its global routes (eco_route.tcl).
 $(FLOW)/eco.stamp: flow/eco.tcl flow/clock_report.tcl $(TIMING_SETUP) $(FLOW)/6_final.odb FORCE
 	$(stamp)
 
-$(FLOW)/7_eco.odb $(FLOW)/7_eco.def $(FLOW)/7_eco.v: $(FLOW)/eco.stamp
+$(FLOW)/7_1_eco.odb: $(FLOW)/eco.stamp
 	$(OPENROAD) -log $(FLOW)/eco.log flow/eco.tcl
+
+$(FLOW)/eco_route.stamp: flow/eco_route.tcl $(FLOW)/7_1_eco.odb FORCE
+	$(stamp)
+
+$(FLOW)/7_eco.odb $(FLOW)/7_eco.def $(FLOW)/7_eco.v: $(FLOW)/eco_route.stamp
+	$(OPENROAD) -log $(FLOW)/eco_route.log flow/eco_route.tcl
 
 # The technology file names every LEF by its full path, because KLayout would otherwise look for them beside the
 # DEF and stream the layout without its vias.

@@ -6,24 +6,39 @@ source $kit/setRC.tcl
 set_dont_use [get_lib_cells {*/*x1p*_ASAP7* */*xp*_ASAP7* */DFFHQx4* */*_ASAP7_75t_R}]
 source flow/clock_report.tcl
 
-# Scan enable stays free as in the earlier stages, so that the shift paths keep their hold repair. Scan mode is
-# freed too, because repair skips an input under case analysis, and its port net was left unbuffered across the
-# die. Both are held constant in every sign-off mode and are never timed.
+# Timing ECO, first part: the edits on the routed database. The second part (eco_route.tcl) routes the design
+# again from its global routes. Scan enable and scan mode stay free as in the earlier stages, so that the shift
+# paths keep their hold repair; both are held constant in every sign-off mode and are never timed.
 unset_case_analysis [get_ports {scan_en scan_mode}]
 set_false_path -from [get_ports {scan_en scan_mode}]
 
 # parasitics
-# Extraction does not annotate the timer directly, so the result goes through a SPEF file read for each corner.
+# Extraction does not annotate the timer directly, so the result goes through a SPEF file read for each corner. On
+# run 13 this read the same hold misses as sign-off (-1.3 ps slow, -2.7 ps fast).
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $kit/rcx_patterns.rules
 write_spef build/flow/7_eco_before.spef
 foreach corner {slow fast} {
     read_spef -corner $corner build/flow/7_eco_before.spef
 }
+# Only the functional mode is reported here: the SDC files add to what was read before, so the repair that follows
+# must not see the shift mode's constraints.
+file delete build/flow/eco_timing_before.rpt
 timing_report build/flow/eco_timing_before.rpt func
 
-# net snapshot
-# A net whose pins change or move loses its wires, so that the router connects it again from scratch.
+set block [ord::get_db_block]
+set slow_scene [sta::find_scenes slow]
+proc pin_slew {pin scene} {
+    set slew 0.0
+    foreach vertex [$pin vertices] {
+        foreach edge {rise fall} {
+            set slew [expr {max($slew, [$vertex slew_scenes_string $edge $scene max 0 2])}]
+        }
+    }
+    return $slew
+}
+
+# A net whose pins change or move loses its wires and its global route, so that both are made again.
 proc net_pins {} {
     set pins [dict create]
     foreach net [[ord::get_db_block] getNets] {
@@ -42,29 +57,102 @@ proc net_pins {} {
 
 remove_fillers
 set before [net_pins]
-set block [ord::get_db_block]
 set masters [dict create]
 foreach inst [$block getInsts] {
     dict set masters [$inst getName] [[$inst getMaster] getName]
 }
+set_routing_layers -signal M2-M7 -clock M4-M7
+set_global_routing_layer_adjustment M2-M7 0.25
+global_route -start_incremental
+
+# clock pins
+# On run 13 two clock pins of one leaf net read 73 ps at the slow corner (67.6 ps at typical in sign-off), where
+# the others of the net read under 35 ps: the two registers lie 35 um from the driver, whose other eight loads sit
+# beside it, and a larger driver does not shorten the wire. The loads that read over the target move to a copy of
+# the driver on the same input net, placed at their centre, when they are at most half of the net's loads. The
+# target lies 2 ps under the limit of 60 ps: at 55 ps the first trial also moved a leaf buffer and four gated
+# registers that read 56 ps, which changes more of the tree than the misses call for.
+set clock_slew_target 58.0
+set copies 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+        continue
+    }
+    set driver ""
+    set loads {}
+    set slow {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver [$iterm getInst]
+        } elseif {[$iterm isInputSignal]} {
+            lappend loads $iterm
+            set slew [pin_slew [get_pins [$iterm getName]] $slow_scene]
+            if {$slew > $clock_slew_target} {
+                lappend slow [list $iterm $slew]
+            }
+        }
+    }
+    if {$driver eq "" || [llength $slow] == 0} {
+        continue
+    }
+    set master [[$driver getMaster] getName]
+    if {![string match BUFx* $master] || 2 * [llength $slow] > [llength $loads]} {
+        puts [format "eco: %s has %d of %d loads over %.0f ps, driver %s left as it is" [$net getName] \
+            [llength $slow] [llength $loads] $clock_slew_target $master]
+        continue
+    }
+    set copy [odb::dbInst_create $block [$driver getMaster] eco_clock_$copies]
+    set output [odb::dbNet_create $block eco_clock_net_$copies]
+    incr copies
+    $output setSigType CLOCK
+    [$copy findITerm A] connect [[$driver findITerm A] getNet]
+    [$copy findITerm Y] connect $output
+    set x 0.0
+    set y 0.0
+    foreach entry $slow {
+        lassign $entry iterm slew
+        puts [format "eco: %s reads %.1f ps on %s, moved to %s" [$iterm getName] $slew [$net getName] \
+            [$copy getName]]
+        $iterm disconnect
+        $iterm connect $output
+        set box [[$iterm getInst] getBBox]
+        set x [expr {$x + ([$box xMin] + [$box xMax]) / 2.0}]
+        set y [expr {$y + ([$box yMin] + [$box yMax]) / 2.0}]
+    }
+    set box [$copy getBBox]
+    $copy setLocation [expr {int($x / [llength $slow]) - [$box getDX] / 2}] \
+        [expr {int($y / [llength $slow]) - [$box getDY] / 2}]
+    $copy setPlacementStatus PLACED
+}
+puts "eco: $copies clock nets gave their slow loads to a copy of the driver"
 
 # repair
-global_route -start_incremental
+# The nets that the edits touch lose their extracted parasitics, and the timer reads them without wires. The
+# margins cover the change in parasitics from routing the design again: 5 ps of hold against misses of up to
+# 2.7 ps, and 5 ps of setup against a worst slack of +1.1 ps at the slow corner. Sign-off read 331 ps on a net
+# that this extraction reads under the limit of 320 ps, so slew and capacitance keep the 10% margin of the global
+# route stage.
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -hold -setup_margin 5 -hold_margin 5 -repair_tns 100
 
 # Cells that kept their master are locked while the new and resized ones are legalized, so that as few nets as
-# possible lose their wires.
+# possible change.
 set locked {}
+set added 0
+set resized 0
 foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters $name]
-            && [dict get $masters $name] eq [[$inst getMaster] getName]} {
+    if {![dict exists $masters $name]} {
+        incr added
+    } elseif {[dict get $masters $name] ne [[$inst getMaster] getName]} {
+        incr resized
+    } elseif {[$inst getPlacementStatus] eq "PLACED"} {
         $inst setPlacementStatus LOCKED
         lappend locked $inst
     }
 }
-detailed_placement
+puts "eco: $added cells added, $resized cells resized"
+detailed_placement -max_displacement {2000 400}
 foreach inst $locked {
     $inst setPlacementStatus PLACED
 }
@@ -82,19 +170,20 @@ dict for {name pins} $after {
     }
 }
 puts "eco: $touched nets changed and lost their wires"
-global_route -end_incremental
+global_route -end_incremental -congestion_report_file build/flow/congestion_eco.rpt
 
-# route
-set_routing_layers -signal M2-M7 -clock M4-M7
-detailed_route -output_drc build/flow/eco_drc.rpt -drc_report_iter_step 5 -verbose 1
-check_antennas
+# A net that shares its name with an instance makes the SPEF ambiguous, as in the fill stage.
+set renamed 0
+foreach net [$block getNets] {
+    set name [$net getName]
+    if {[$block findInst $name] ne "NULL"} {
+        $net rename ${name}_net
+        incr renamed
+    }
+}
+puts "eco: $renamed nets renamed apart from instances"
 
-# fill
-filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R
-    FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
-check_placement -verbose
-global_connect
+write_db build/flow/7_1_eco.odb
 
-write_db build/flow/7_eco.odb
-write_def build/flow/7_eco.def
-write_verilog build/flow/7_eco.v
+# timing of the edits, on the extracted parasitics where a net kept them and without wires where it did not
+mode_reports build/flow/eco_timing_edits.rpt

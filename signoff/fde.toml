@@ -3,12 +3,19 @@ design = "design.json"
 patience = 4
 
 [vars]
-stage = "6_final"
+stage = "7_eco"
 
 [files]
 synth = "build/flow/1_synth.v"
 odb = "build/flow/$stage.odb"
 gds = "build/flow/$stage.gds"
+
+# The timing ECO starts from the routed database of the routing stage: it may add buffers, resize cells and copy
+# drivers, and must leave the logic, the ports and the outline as they were.
+[frozen]
+start = "build/flow/6_final.odb"
+keep = ["ports", "logic", "pins", "pin_order", "outline"]
+reason = "the timing ECO on the routed database changes only buffers, sizes and driver copies"
 
 [[mode]]
 name = "func"
