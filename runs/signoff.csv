@@ -2,16 +2,16 @@ name,figure,value
 fde,bench_latency_cycles,3209
 fde,bench_latency_spread_cycles,0
 fde,bench_samples_per_cycle,1
-fde,cell_area_um2,20774.6
+fde,cell_area_um2,20781.2
 fde,core_area_um2,50424.2
 fde,die_area_um2,53538.5
 fde,excepted_endpoints,2934
 fde,exceptions,10
-fde,hold_slack_ns,-0.002731
+fde,hold_slack_ns,0.00323
 fde,max_delays_ns,10.909
 fde,period_ns,0.909
-fde,power_mw,191.693
-fde,setup_slack_ns,0.001119
+fde,power_mw,191.705
+fde,setup_slack_ns,0.009013
 fde,synth_cells,136934
 fde,timed_endpoints,84944
-fde,wire_length_um,681255
+fde,wire_length_um,681204
