@@ -154,3 +154,12 @@ stage.
      - 0
      - 20,775
      - 13-rebuilt.rst
+   * - Timing ECO on the routed database: two clock pins moved to a driver copy, 85 cells added, every net routed again
+     - detailed route, fill, sign-off on extracted parasitics
+     - +9.0
+     - 0.0
+     - +3.2
+     - 0
+     - 0
+     - 20,781
+     - 14-eco.rst

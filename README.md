@@ -15,26 +15,28 @@ revision by timing ECO.
 
 | Target | Specification | Result | Run |
 | --- | --- | --- | --- |
-| Core clock | 1.10 GHz (909 ps), slow corner, 5% OCV | Sign-off on the routed design: setup +1.1 ps, TNS 0 in `func`; `shift` met | runs/13-rebuilt.rst |
-| Hold | 8 ps uncertainty | Sign-off: fails by a few ps, -1.3 ps (slow, 1 endpoint) and -2.7 ps (fast, 4 endpoints) in `func` and `shift`; +1.4 ps at typical | runs/13-rebuilt.rst |
+| Core clock | 1.10 GHz (909 ps), slow corner, 5% OCV | Sign-off after the timing ECO: setup +9.0 ps (slow), +257.3 ps (typical), +317.9 ps (fast), TNS 0 in `func`; `shift` met | runs/14-eco.rst |
+| Hold | 8 ps uncertainty | Sign-off after the timing ECO: +14.3 ps (slow), +7.5 ps (typical), +3.2 ps (fast), in `func` and `shift` | runs/14-eco.rst |
 | Raised clock | 1.14 GHz (877 ps) by ECO | Not started | |
 | Throughput | 1 sample per cycle | 1.0000 (bench run `workload`) | sign-off bench |
 | Latency | constant, at most 3,232 cycles | 2,185 / 2,697 / 3,209 cycles at P = 2 / 3 / 4, spread 0 | sign-off bench |
 | Function | every output against the model | 11 bench runs bit for bit, on the RTL and on the routed netlist | sign-off bench and gatesim |
 | Coverage | 90% of lines and branches | 99.7% of lines, 99.3% of branches | sign-off coverage |
 | Mutants | 85% of 30, 70% of 20 in control | 27 of 30, 14 of 20 | sign-off mutants |
-| Size | about 50,000 cells (limit 150,000 after synthesis) | 136,952 after synthesis at W = 12; 145,282 routed, without taps and fill | runs/13-rebuilt.rst |
+| Size | about 50,000 cells (limit 150,000 after synthesis) | 136,952 after synthesis at W = 12; 145,367 routed after the ECO, without taps and fill | runs/14-eco.rst |
 | Outline | 2.5:1, 52% at the floorplan | core 355.05 x 142.02 um (50,424 um2), die 365.85 x 146.34 um (53,538 um2), 52.0%; pinned | runs/09-pin-access.rst |
-| Utilization | | 51.9% at the floorplan, 57.5% routed (57.9% with taps) | runs/13-rebuilt.rst |
-| SLVT share | at most 32% of cells | 0.5% routed | runs/13-rebuilt.rst |
-| Clock-pin slew | at most 60 ps at the slow corner | Fails at 2 pins of one leaf net: 73.2 ps at the slow corner (own check), 67.6 ps at typical (sign-off); every other pin at most 56.5 ps | runs/13-rebuilt.rst |
-| Port register skew | within 30 ps of the mean | 23.8 ps in sign-off (slow); 17.1 ps slow and 13.8 ps fast in the flow's report | runs/13-rebuilt.rst |
-| Macro clock lead | at least 60 ps at the fast corner | 64.8 to 88.1 ps (extracted) | runs/13-rebuilt.rst |
-| Static IR drop | 3% per rail | 2.30% (VDD) and 2.02% (VSS) at the workload's 191.7 mW, worst at the delay-line macros | runs/13-rebuilt.rst |
-| Routing | no overflow, no DRC | Global route without overflow; detailed route with no violation after 27 iterations; sign-off routing, DRC and LVS pass | runs/13-rebuilt.rst |
+| Utilization | | 51.9% at the floorplan, 57.6% routed (57.9% with taps) | runs/14-eco.rst |
+| SLVT share | at most 32% of cells | 0.5% routed (674 of 145,367 cells) | runs/14-eco.rst |
+| Clock-pin slew | at most 60 ps at the slow corner | 58.2 ps worst at the slow corner (own check, every tree pin), 50.0 ps at typical (sign-off, clock pins) | runs/14-eco.rst |
+| Port register skew | within 30 ps of the mean | 23.2 ps in sign-off (slow); 16.8 ps slow and 14.2 ps fast in the flow's report | runs/14-eco.rst |
+| Macro clock lead | at least 60 ps at the fast corner | 64.1 to 87.7 ps (extracted) | runs/14-eco.rst |
+| Static IR drop | 3% per rail | 2.30% (VDD) and 2.02% (VSS) at the workload's 191.7 mW, worst at the delay-line macros | runs/14-eco.rst |
+| Routing | no overflow, no DRC | Global route without overflow; the ECO's detailed route of every net with no violation after 27 iterations; sign-off routing, DRC and LVS pass | runs/14-eco.rst |
 
-The routed figures and the sign-off run of run 13 come from commit 1aedb6e,
-whose flow files built the design. Those of run 11 come from commit 297c143,
+The routed figures of run 14 come from the design built by the flow files of
+commit 29233d0 (run 13's routed database of commit 1aedb6e, then the timing
+ECO), and its sign-off runs from the configuration of commit c222215. Those
+of run 13 come from commit 1aedb6e, those of run 11 from commit 297c143,
 and the placement, clock-tree and global-route figures of runs 04 to 08 from
 commits 8091c33 and 9f426b1.
 
@@ -43,44 +45,36 @@ SRAM models and are estimates.
 
 ## Status
 
-The block is not signed off. It was rebuilt from synthesis to GDS (run 13)
-and the whole sign-off command was run on it. The verdict is SIGNOFF OPEN:
-25 checks pass, among them the register match against the RTL, static drop,
-DRC, LVS, routing and gate-level simulation, and `slack`, `clocks` and
-`electrical` are open, each on the pending list. The RTL is frozen: no
-report, review finding or failing test has called for a change since the
-freeze. The outline is pinned at 526 rows. Open, in the order they will be
-taken:
+The block is signed off at 1.10 GHz. The routed database of run 13 went
+through a timing ECO on the routed database (run 14: 85 cells added, 1
+resized, two clock pins moved to a copy of their leaf driver, every net
+routed again), and the whole sign-off command, run on the result, ends
+SIGNOFF PASS with 30 checks passing and none open (antenna, rebuilt, levels
+and faults have nothing to judge here). The own checks of `make signoff` all
+pass as well. The RTL is frozen: no report, review finding or failing
+test has called for a change since the freeze. The outline is pinned at 526
+rows. Open, in the order they will be taken:
 
-- Hold misses after routing by -1.3 ps at the slow corner and -2.7 ps at the
-  fast corner (project report), and one net of the `u_ifft.u_delay7` data
-  path reaches 331 ps of slew against 320 ps. Both belong to a timing ECO on
-  the routed database. The ECO stage (`make eco`, `flow/eco.tcl`) ran once on
-  the database of run 11 (run 12), and its detailed route stopped with 3.8
-  million violations and a segmentation fault, so it has to be reworked and
-  tried on a copy first.
-- Two clock pins of one leaf net (`clknet_leaf_304_clk_core_regs`) reach
-  73.2 ps at the slow corner and 67.6 ps at typical. Every other pin of both
-  trees is at most 56.5 ps. The net is routed on the signal layers, and its
-  global-route figure moved by 20 ps from one global route to the next, so
-  the clock-net stage did not see it.
 - The floorplan check lists two macros whose logic centres past their back
-  edge (`u_fft.u_dl1`, `u_ifft.u_dl0`).
+  edge (`u_fft.u_dl1`, `u_ifft.u_dl0`), an own check's miss on the pending
+  list (`floorplan_logic_side`) that needs a new floorplan to clear.
+- Hold at the fast corner keeps only 3.2 ps after the ECO's route, less than
+  the 5 ps margin of its repair.
 - The hand-off views (LEF, Liberty, SPEF) and the 1.14 GHz ECO.
 
-signoff/pending lists every open sign-off item with its reason.
+signoff/pending lists every open item with its reason.
 
 ## Own checks
 
 `make signoff` runs the sign-off command and then every own check, each as a
 target of its own (`make -k own-checks`), and fails if either does:
 
-| Check | Target | Result on the routed design of run 13 |
+| Check | Target | Result on the design of run 14, after the timing ECO |
 | --- | --- | --- |
 | No unknown control output after reset, four-state Icarus simulation | `check-xstate` | passes (6,000 cycles) |
-| Utilization at the floorplan and after routing | `check-utilization` | passes: 51.9% and 57.5% |
-| Vt mix, SLVT at most 32% of cells | `check-vt-mix` | passes: 0.5% of 145,282 cells |
-| Clock-pin slew at every tree pin, every corner and mode | `check-clock-slew` | fails: 2 pins over 60 ps in both modes, 73.2 ps worst at the slow corner, on one leaf net |
+| Utilization at the floorplan and after routing | `check-utilization` | passes: 51.9% and 57.6% |
+| Vt mix, SLVT at most 32% of cells | `check-vt-mix` | passes: 0.5% of 145,367 cells |
+| Clock-pin slew at every tree pin, every corner and mode | `check-clock-slew` | passes: 0 pins over 60 ps in both modes, 58.2 ps worst at the slow corner |
 | Scan shift through all 16 chains on the final netlist | `check-scan-shift` | passes: 16 chains, longest 1,352 flops |
 | Early static drop with the specification's macro power | `ir-estimate` | passes: 2.98% and 2.62% from default activity, on the globally routed database |
 
@@ -96,7 +90,7 @@ of the port registers around their mean clock arrival are judged by the
 sign-off command itself, through the bench runs `p2` to `p4` with the goals
 `bench_max_latency_cycles` and `bench_max_latency_spread_cycles`, and through
 its `clocks` check with the goal `port_skew_ns`. The project adds no copy of
-those checks. The flow's clock report (`build/flow/6_final_clock.rpt`) gives
+those checks. The flow's clock report (`build/flow/7_eco_clock.rpt`) gives
 the insertion delay and the port-register figures at each corner.
 
 ## Verification notes
@@ -152,12 +146,16 @@ through global placement, an early sign-off run on the placed database and the
 floorplan check. The stages are `make synth`, `floorplan`, `pdn`,
 `global_place`, `place`, `scan`, `cts`, `clock_nets` (repair of slow tree
 nets after a first global route), `global_route`, `route` (detailed route,
-fill and the extracted timing report) and `gds`, each saving its
-database under `build/flow/` and rerun only when the content of its inputs
-changes. `make eco` runs the timing ECO on the routed database.
+fill and the extracted timing report), `eco` (the timing ECO on the routed
+database: edits with extracted parasitics, then a detailed route of every
+net from the kept global routes) and `gds`, each saving its database under
+`build/flow/` and rerun only when the content of its inputs changes. The
+sign-off command and the own checks read the ECO's database
+(`build/flow/7_eco`).
 `make signoff` builds the whole design from RTL to GDS and runs the sign-off
-command and the project's own checks. Detailed routing takes about 75 minutes
-at 8 threads and needs about 45 GB of memory.
+command and the project's own checks. Detailed routing takes about 70 minutes
+at 8 threads, once in the routing stage and once in the ECO, and needs about
+46 GB of memory.
 
 Tools needed: the `signoff` sign-off command, OpenROAD, Yosys (with
 `read_slang`), Verilator, Icarus Verilog, KLayout, the ASAP7 platform of
