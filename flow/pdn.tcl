@@ -27,8 +27,12 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.08 0.08}
 add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
-# memory macros, supply pins on M4
-define_pdn_grid -macro -name memories -cells $macro_names -halo {2 2 2 2} -voltage_domains CORE
+# memory macros, supply pins on M4. The rows stop 2 um from each macro (the floorplan's halo), but the core grid's
+# M5 straps stop only 1 um from its top and bottom edges: with 2 um they ended at the last M6 strap below the
+# halo, and the rail of the row next to the macro was fed only from the macro's sides (run 16's early drop
+# estimate: 3.36% on VDD in the middle of the rail under u_est.u_acc1 and u_acc2; 2.80% with this grid on the same
+# placement). The left and right halo keeps 2 um, the channels in front of the macros' pin edges.
+define_pdn_grid -macro -name memories -cells $macro_names -halo {2 1 2 1} -voltage_domains CORE
 add_pdn_stripe -grid memories -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 1.0
 add_pdn_connect -grid memories -layers {M4 M5}
 add_pdn_connect -grid memories -layers {M5 M6}
