@@ -1,10 +1,10 @@
+import hashlib
 import os
 
 import odb
 from openroad import Design, Tech
 
-out = "build/flow"
-passes = 4
+out = os.environ.get("ECO_OUT", "build/flow")
 route_pass = int(os.environ.get("ECO_PASS", "1"))
 source = f"{out}/7_1_eco.odb" if route_pass == 1 else f"{out}/7_2_eco_pass{route_pass - 1}.odb"
 
@@ -24,78 +24,123 @@ def drc_nets(report):
     return names
 
 
-# A pass that ended with violations hands its nets to the next one, held nets among them, since a held wire can't
-# give way to a new one.
+# A pass that ended with violations, the router's or those of the check after it (eco_check.py), hands their nets
+# to the next one, since a wire that the router did not load can't give way to a new one.
 if route_pass > 1:
     released = 0
     for name in sorted(drc_nets(f"{out}/eco_drc_{route_pass - 1}.rpt")):
         net = block.findNet(name)
-        if net is not None and not net.isSpecial() and net.getWire() is not None:
+        if net is None:
+            raise SystemExit(f"eco: net {name} of the last pass's violations not found")
+        if not net.isSpecial() and net.getWire() is not None:
             odb.dbWire_destroy(net.getWire())
             released += 1
     print(f"eco: pass {route_pass}, {released} nets of the last pass's violations lose their wires")
 
-# held and open nets
-# Only the nets that the edits touched have lost their wires. Loaded as routed nets, the wires of the others
-# take the router past the machine's memory (47 GB before its first pass, on run 13's routed database), so they
-# are held as special wiring, which the router reads as fixed shapes, and become ordinary wires again afterwards.
-held = []
-open_nets = 0
+# open, neighbouring and distant nets
+# Only the nets that the edits touched have lost their wires (open nets). The router keeps the wires of routed
+# nets in its first, incremental iterations and may reroute them later to clear a violation. Loaded with all
+# routed nets it runs past the machine's memory in its first iteration (44 GB at a quarter of it, on run 16's
+# database). So only the nets with a wire within near_um of an open net's route guides are loaded as routed nets
+# (neighbours); a router window (about 4 um, wider in later iterations) that holds an open net sees nothing
+# farther. The distant nets give up their wires and cell pins while the router runs and get them back after.
+# Holding them as special wiring instead does not serve: the router checks no corner spacing or end-of-line rule
+# from such a fixed shape to its own routes (run 16: 57 markers that only sign-off found; passes that took up
+# their nets left 58, then 66 new ones).
+near_um = 10.0
+dbu = block.getDbUnitsPerMicron()
+near = int(near_um * dbu)
+cell = dbu
+# the cells of a 1 um raster that lie within near_um of an open net's guides
+near_cells = set()
+open_list = []
 for net in block.getNets():
     if net.getSigType() not in ("SIGNAL", "CLOCK") or net.isSpecial():
         continue
-    if net.getWire() is not None:
-        held.append(net)
-    elif net.getITermCount() + net.getBTermCount() > 1:
-        open_nets += 1
-print(f"eco: {open_nets} nets to route, {len(held)} nets held")
+    if net.getWire() is None and net.getITermCount() + net.getBTermCount() > 1:
+        open_list.append(net)
+        for guide in net.getGuides():
+            box = guide.getBox()
+            for cx in range((box.xMin() - near) // cell, (box.xMax() + near) // cell + 1):
+                for cy in range((box.yMin() - near) // cell, (box.yMax() + near) // cell + 1):
+                    near_cells.add((cx, cy))
 
 
-def wire_signature(net):
-    wire = net.getWire()
-    return (wire.length(), wire.count()) if wire is not None else None
-
-
-# The router would also read the held nets' guides, which then join no pin of a routed net (DRT-0218), so they
-# are taken off while it runs and put back for the next round.
-def net_guides(net):
-    return [(guide.getLayer(), guide.getViaLayer(), guide.getBox(), guide.isCongested(), guide.isJumper(),
-             guide.isConnectedToTerm()) for guide in net.getGuides()]
-
-
-signatures = {net.getName(): wire_signature(net) for net in held}
-guides = {net.getName(): net_guides(net) for net in held}
-for net in held:
-    net.clearGuides()
-# A held net also gives up its cell pins and its wire object for the time of the route, so that the router finds
-# no pins to reach on it (a pin without an access point stops it at the end, DRT-0300) and reads its wires only as
-# special wiring.
-shapes = 0
-detached = {}
-for net in held:
-    special = odb.dbSWire_create(net, "ROUTED")
-    wire = net.getWire()
+def wire_shapes(wire):
     path_itr = odb.dbWirePathItr()
     path_itr.begin(wire)
     path = odb.dbWirePath()
     path_shape = odb.dbWirePathShape()
     while path_itr.getNextPath(path):
         while path_itr.getNextShape(path_shape):
-            shape = path_shape.shape
-            if shape.isVia():
-                via = shape.getTechVia() or shape.getVia()
-                odb.dbSBox_create(special, via, path_shape.point.x(), path_shape.point.y(), "NONE")
-            else:
-                odb.dbSBox_create(special, shape.getTechLayer(), shape.xMin(), shape.yMin(), shape.xMax(),
-                                  shape.yMax(), "NONE")
-            shapes += 1
+            yield path_shape.shape
+
+
+def near_open(wire):
+    for shape in wire_shapes(wire):
+        box = shape.getBox()
+        for cx in range(box.xMin() // cell, box.xMax() // cell + 1):
+            for cy in range(box.yMin() // cell, box.yMax() // cell + 1):
+                if (cx, cy) in near_cells:
+                    return True
+    return False
+
+
+# A wire's geometry, independent of how the router orders its paths: a rerouted neighbour is one whose geometry
+# changed.
+def wire_signature(net):
+    wire = net.getWire()
+    if wire is None:
+        return None
+    shapes = []
+    for shape in wire_shapes(wire):
+        if shape.isVia():
+            via = shape.getTechVia() or shape.getVia()
+            name = via.getName()
+        else:
+            name = shape.getTechLayer().getName()
+        shapes.append(f"{name} {shape.xMin()} {shape.yMin()} {shape.xMax()} {shape.yMax()}")
+    return hashlib.sha1("\n".join(sorted(shapes)).encode()).hexdigest()
+
+
+distant = []
+neighbours = []
+for net in block.getNets():
+    if net.getSigType() not in ("SIGNAL", "CLOCK") or net.isSpecial() or net.getWire() is None:
+        continue
+    if near_open(net.getWire()):
+        neighbours.append(net)
+    else:
+        distant.append(net)
+print(f"eco: {len(open_list)} nets to route, {len(neighbours)} neighbouring nets loaded as routed nets,"
+      f" {len(distant)} distant nets set aside")
+# every net that a pass routes, for the check after it
+rerouted = f"{out}/eco_rerouted.txt"
+with open(rerouted, "w" if route_pass == 1 else "a") as names:
+    names.writelines(net.getName() + "\n" for net in open_list)
+
+signatures = {net.getName(): wire_signature(net) for net in neighbours}
+distant_signatures = {net.getName(): (net.getWire().length(), net.getWire().count()) for net in distant}
+
+
+# The router would also read the distant nets' guides, which then join no pin of a routed net (DRT-0218), so they
+# are taken off while it runs and put back for the next round.
+def net_guides(net):
+    return [(guide.getLayer(), guide.getViaLayer(), guide.getBox(), guide.isCongested(), guide.isJumper(),
+             guide.isConnectedToTerm()) for guide in net.getGuides()]
+
+
+guides = {}
+detached = {}
+for net in distant:
+    guides[net.getName()] = net_guides(net)
+    net.clearGuides()
+    wire = net.getWire()
     wire.detach()
     iterms = list(net.getITerms())
     for iterm in iterms:
         iterm.disconnect()
     detached[net.getName()] = (wire, iterms)
-    net.setSpecial()
-print(f"eco: {shapes} shapes held")
 
 # route
 design.evalTclString("set_routing_layers -signal M2-M7 -clock M4-M7")
@@ -106,12 +151,13 @@ route = f"detailed_route -output_drc {report} -droute_end_iter 10 -verbose 1"
 if design.evalTclString(f"catch {{{route}}} message") != "0":
     raise SystemExit("eco: detailed route failed: " + design.evalTclString("set message"))
 
-# held nets back to ordinary wires, which the router must have left as they were
+# distant nets back, with the wires they had
 changed = 0
-for net in held:
-    net.destroySWires()
-    net.clearSpecial()
+for net in distant:
     wire, iterms = detached[net.getName()]
+    if net.getWire() is not None:
+        changed += 1
+        continue
     for iterm in iterms:
         iterm.connect(net)
     wire.attach(net)
@@ -119,10 +165,15 @@ for net in held:
         guide = odb.dbGuide_create(net, layer, via_layer, box, congested)
         guide.setIsJumper(jumper)
         guide.setIsConnectedToTerm(connected)
-    if wire_signature(net) != signatures[net.getName()]:
+    if (net.getWire().length(), net.getWire().count()) != distant_signatures[net.getName()]:
         changed += 1
 if changed:
-    raise SystemExit(f"eco: the router changed the wires of {changed} held nets")
+    raise SystemExit(f"eco: {changed} distant nets did not get their wires back unchanged")
+# neighbours that the router rerouted join the nets that the check after the pass looks at
+moved = [net.getName() for net in neighbours if wire_signature(net) != signatures[net.getName()]]
+with open(rerouted, "a") as names:
+    names.writelines(name + "\n" for name in moved)
+print(f"eco: {len(moved)} neighbouring nets rerouted")
 unrouted = [net.getName() for net in block.getNets()
             if net.getSigType() in ("SIGNAL", "CLOCK") and net.getWire() is None
             and net.getITermCount() + net.getBTermCount() > 1]
@@ -130,19 +181,6 @@ if unrouted:
     raise SystemExit(f"eco: {len(unrouted)} nets left without wires, first {unrouted[:5]}")
 violations = sum(1 for line in open(report) if line.startswith("violation type:"))
 print(f"eco: pass {route_pass} ends with {violations} violations")
-if violations:
-    if route_pass == passes:
-        raise SystemExit(f"eco: {violations} violations left after {passes} passes")
-    design.writeDb(f"{out}/7_2_eco_pass{route_pass}.odb")
-    raise SystemExit(3)
-design.evalTclString("check_antennas")
-
-# fill, as in the fill stage
-design.evalTclString("filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R"
-                     " FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}")
-design.evalTclString("check_placement -verbose")
-design.evalTclString("global_connect")
-
-design.writeDb(f"{out}/7_eco.odb")
-design.evalTclString(f"write_def {out}/7_eco.def")
-design.evalTclString(f"write_verilog {out}/7_eco.v")
+design.writeDb(f"{out}/7_2_eco_pass{route_pass}.odb")
+# status 3: the next pass takes up the nets of the violations; 0: eco_check.py checks the new routes
+raise SystemExit(3 if violations else 0)
