@@ -4,6 +4,7 @@
 # the design rules are checked in 25 um windows around the wires of every net that a pass routed. A marker between
 # two nets, one of them routed by a pass, that the stage's start does not have too, goes into the pass's report,
 # and status 3 sends its nets to the next pass; with none, the database gets its fill and is written as 7_eco.
+import hashlib
 import os
 import re
 import subprocess
@@ -29,9 +30,46 @@ die = block.getDieArea()
 tile = tile_um * dbu
 halo = halo_um * dbu
 
-rerouted = {line.strip() for line in open(f"{out}/eco_rerouted.txt") if line.strip()}
+
+
+# A net is rerouted when its wire's geometry differs from the stage's start (7_1_eco), independent of the order of
+# its paths, or when it had none there. The router also moves nets that no pass opened (run 17: a clock net 29 um
+# from any open net, rerouted onto two nets that the router had not loaded), so the set is measured here and not
+# taken from the router's passes.
+def wire_signature(net):
+    wire = net.getWire()
+    if wire is None:
+        return None
+    shapes = []
+    path_itr = odb.dbWirePathItr()
+    path_itr.begin(wire)
+    path = odb.dbWirePath()
+    path_shape = odb.dbWirePathShape()
+    while path_itr.getNextPath(path):
+        while path_itr.getNextShape(path_shape):
+            shape = path_shape.shape
+            if shape.isVia():
+                name = (shape.getTechVia() or shape.getVia()).getName()
+            else:
+                name = shape.getTechLayer().getName()
+            shapes.append(f"{name} {shape.xMin()} {shape.yMin()} {shape.xMax()} {shape.yMax()}")
+    return hashlib.sha1("\n".join(sorted(shapes)).encode()).hexdigest()
+
+
+start_db = odb.dbDatabase.create()
+odb.read_db(start_db, f"{out}/7_1_eco.odb")
+start_block = start_db.getChip().getBlock()
+start_signatures = {net.getName(): wire_signature(net) for net in start_block.getNets()
+                    if net.getSigType() in ("SIGNAL", "CLOCK")}
+odb.dbDatabase.destroy(start_db)
+rerouted = set()
+for net in block.getNets():
+    if net.getSigType() not in ("SIGNAL", "CLOCK") or net.getWire() is None:
+        continue
+    if start_signatures.get(net.getName()) != wire_signature(net):
+        rerouted.add(net.getName())
 if not rerouted:
-    raise SystemExit("eco_check: no rerouted nets listed")
+    raise SystemExit("eco_check: no net differs from the start")
 
 # the windows that the new routes cross, each shape grown by 1 um
 tiles = set()
