@@ -181,3 +181,12 @@ stage.
      - 57 (sign-off)
      - 20,824
      - 16-rebuild.rst
+   * - Run 16's post-route edits routed again with routed nets within 10 um loaded and a rule check after each pass
+     - post-route route, fill, sign-off on extracted parasitics
+     - +10.9
+     - 0.0
+     - +6.9
+     - 0
+     - 0 (sign-off, after pass 3)
+     - 20,824
+     - 17-post-route-check.rst

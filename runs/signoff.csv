@@ -8,11 +8,11 @@ fde,die_area_um2,53538.5
 fde,die_aspect,2.5
 fde,excepted_endpoints,2934
 fde,exceptions,10
-fde,hold_slack_ns,0.00797
+fde,hold_slack_ns,0.006881
 fde,max_delays_ns,10.909
 fde,period_ns,0.909
 fde,power_mw,191.842
-fde,setup_slack_ns,0.011321
+fde,setup_slack_ns,0.010934
 fde,synth_cells,136934
 fde,timed_endpoints,84944
-fde,wire_length_um,675970
+fde,wire_length_um,675939

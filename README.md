@@ -15,23 +15,23 @@ revision by timing ECO.
 
 | Target | Specification | Result | Run |
 | --- | --- | --- | --- |
-| Core clock | 1.10 GHz (909 ps), slow corner, 5% OCV | Sign-off after the timing ECO: setup +9.0 ps (slow), +257.3 ps (typical), +317.9 ps (fast), TNS 0 in `func`; `shift` met | runs/14-eco.rst |
-| Hold | 8 ps uncertainty | Sign-off after the timing ECO: +14.3 ps (slow), +7.5 ps (typical), +3.2 ps (fast), in `func` and `shift` | runs/14-eco.rst |
+| Core clock | 1.10 GHz (909 ps), slow corner, 5% OCV | Sign-off after the post-route repair: setup +10.9 ps (slow), +250.2 ps (typical), +298.0 ps (fast), TNS 0 in `func`; `shift` +4,557 ps | runs/17-post-route-check.rst |
+| Hold | 8 ps uncertainty | Sign-off after the post-route repair: +12.9 ps (slow), +9.4 ps (typical), +6.9 ps (fast), in `func` and `shift` | runs/17-post-route-check.rst |
 | Raised clock | 1.14 GHz (877 ps) by ECO | ECO not started. At 877 ps the rebuilt base fails at 98 endpoints (WNS -20.7 ps, TNS -893.1 ps), all closed by sizing and Vt swaps on 153 instances in a trial | runs/15-raised-clock.rst, runs/16-rebuild.rst |
 | Throughput | 1 sample per cycle | 1.0000 (bench run `workload`) | sign-off bench |
 | Latency | constant, at most 3,232 cycles | 2,185 / 2,697 / 3,209 cycles at P = 2 / 3 / 4, spread 0 | sign-off bench |
 | Function | every output against the model | 12 bench runs bit for bit, on the RTL and on the routed netlist (run 16) | sign-off bench and gatesim |
 | Coverage | 90% of lines and branches | 99.7% of lines, 99.3% of branches | sign-off coverage |
 | Mutants | 85% of 30, 70% of 20 in control | 28 of 30, 14 of 20 (run 16) | sign-off mutants |
-| Size | about 50,000 cells (limit 150,000 after synthesis) | 136,952 after synthesis at W = 12; 145,367 routed after the ECO, without taps and fill | runs/14-eco.rst |
+| Size | about 50,000 cells (limit 150,000 after synthesis) | 136,934 after synthesis at W = 12; 145,895 routed after the post-route repair, without taps and fill | runs/17-post-route-check.rst |
 | Outline | 2.5:1, 52% at the floorplan | core 355.05 x 142.02 um (50,424 um2), die 365.85 x 146.34 um (53,538 um2), 52.0%; pinned | runs/09-pin-access.rst |
-| Utilization | | 51.9% at the floorplan, 57.6% routed (57.9% with taps) | runs/14-eco.rst |
-| SLVT share | at most 32% of cells | 0.5% routed (674 of 145,367 cells) | runs/14-eco.rst |
-| Clock-pin slew | at most 60 ps at the slow corner | 58.2 ps worst at the slow corner (own check, every tree pin), 50.0 ps at typical (sign-off, clock pins) | runs/14-eco.rst |
-| Port register skew | within 30 ps of the mean | 23.2 ps in sign-off (slow); 16.8 ps slow and 14.2 ps fast in the flow's report | runs/14-eco.rst |
+| Utilization | | 51.9% at the floorplan, 57.6% routed (58.0% with taps) | runs/17-post-route-check.rst |
+| SLVT share | at most 32% of cells | 0.5% routed (773 of 145,895 cells) | runs/17-post-route-check.rst |
+| Clock-pin slew | at most 60 ps at the slow corner | 57.2 ps worst at the slow corner (own check, every tree pin), 46.0 ps at typical (sign-off, clock pins) | runs/17-post-route-check.rst |
+| Port register skew | within 30 ps of the mean | 18.5 ps in sign-off (slow, `shift`), 12.1 ps in `func` (slow) | runs/17-post-route-check.rst |
 | Macro clock lead | at least 60 ps at the fast corner | 64.1 to 87.7 ps (extracted) | runs/14-eco.rst |
-| Static IR drop | 3% per rail | 2.30% (VDD) and 2.02% (VSS) at the workload's 191.7 mW, worst at the delay-line macros | runs/14-eco.rst |
-| Routing | no overflow, no DRC | Global route without overflow; the ECO's detailed route of every net with no violation after 27 iterations; sign-off routing, DRC and LVS pass | runs/14-eco.rst |
+| Static IR drop | 3% per rail | 1.92% (VDD) and 1.85% (VSS) at the workload's 191.8 mW, worst at `u_ifft.u_dl1` (run 16's grid) | runs/17-post-route-check.rst |
+| Routing | no overflow, no DRC | Global route without overflow; the post-route route rerouted 683 nets in three passes, its own check clean; sign-off routing, DRC and LVS pass | runs/17-post-route-check.rst |
 
 The routed figures of run 14 come from the design built by the flow files of
 commit 29233d0 (run 13's routed database of commit 1aedb6e, then the timing
@@ -41,57 +41,70 @@ and the placement, clock-tree and global-route figures of runs 04 to 08 from
 commits 8091c33 and 9f426b1.
 
 Run 16's figures come from the flow files of commit 4bf8443 and the sign-off
-configuration of commit c222215. Figures that depend on the memories rest on the kit's abstract, typical-only
+configuration of commit c222215. Run 17's come from run 16's routed base and
+post-route edits, routed again by the post-route route of commits bf862c7
+and 78f315e (run 17's record says which pass ran with which), and the same
+sign-off configuration; its early drop estimate from a clean build of commit
+1778bc8 up to global route. Figures that depend on the memories rest on the kit's abstract, typical-only
 SRAM models and are estimates.
 
 ## Status
 
-The signed-off design is still that of run 14: the old floorplan, signed off
-at 1.10 GHz with SIGNOFF PASS (flow files of commit 29233d0, sign-off
-configuration of commit c222215). The base has since been rebuilt (run 16,
-flow files of commit 4bf8443) with the delay lines facing their own
-butterflies, post-route margins of 10 ps setup and 8 ps hold, and a
-post-route stage that routes only the nets it touched (146,439 of 146,732
-nets kept their wires exactly). Its sign-off run (sign-off configuration of commit
-c222215) passed 27 checks, among them slack (setup +11.3 ps
-slow, +250.8 ps typical, +297.2 ps fast; hold +12.2 / +8.6 / +8.0 ps in both
-modes), ir (1.92% at 191.8 mW), lvs, frozen (570 nets rerouted, 277 cells
-added, 3 resized) and clocks, and failed routing and drc on 57 corner-spacing
-and end-of-line markers that came with the post-route stage (the routed
-base's GDS passed the same DRC), so run 16 is not signed off. The RTL is frozen, and no
-report has called for a change: at 877 ps the rebuilt base fails at 98
-endpoints by at most 20.7 ps, which sizing and Vt swaps on 153 instances
-close (run 16; run 15 gives the same picture for run 14). The outline is
-pinned at 526 rows. Open, in the order they will be taken:
+The signed-off design is now that of run 17: run 16's base (delay lines
+facing their own butterflies, flow files of commit 4bf8443) with its
+post-route edits routed again by the post-route route of commits bf862c7
+and 78f315e, signed off at 1.10 GHz with SIGNOFF PASS, 29 checks passed
+(sign-off configuration of commit c222215; runs/17-post-route-check.rst).
+It keeps run 16's power grid, so the current flow files, whose grid changed
+since, do not build it exactly. What changed since run 16:
 
-- The post-route stage left corner-spacing and end-of-line markers, most
-  likely against the wires it holds (57 in sign-off's routing check, 23 in
-  its DRC sample); pending rows `fde:routing` and `fde:drc`.
-- The early drop estimate (own check) reads 3.36% on VDD below the
-  estimator's accumulator macros; pending row `ir_estimate_early`.
-- Detailed routing peaks at 44.7 GB and the post-route stage's first pass at
-  39.0 GB, above the 36 GB aimed at. Thread count and allocator were measured
-  and ruled out as causes (runs/16-rebuild.rst).
-- The full rebuild by `make signoff` from a clean checkout, its wall time,
-  and the netlist freeze that follows it.
+- Run 16's sign-off failed routing and drc on 57 corner-spacing and
+  end-of-line markers between the post-route routes and the untouched nets,
+  which that route held as special wiring: the router checks no such rule
+  from a fixed shape to its own routes. The post-route route now loads the
+  routed nets within 10 um of the open nets as routed nets and sets the rest
+  aside while the router runs, and after each clean pass a rule check of
+  every net that differs from the stage's start, against every other net,
+  sends the nets of any new marker to another pass. Run 17 took three
+  passes (554, 6 and 3 nets); its first sign-off, after pass 2, found two
+  shorts that the check of the time missed, because it took the rerouted
+  nets from the router's own count.
+- The power grid's core straps now reach the rows next to the memories
+  (commit 1778bc8): the early drop estimate reads 2.80% (VDD) and 2.98%
+  (VSS) on a clean build of that commit up to global route, where run 16's
+  grid read 3.36%.
+
+The RTL is frozen, and no report has called for a change: at 877 ps the
+rebuilt base fails at 98 endpoints by at most 20.7 ps, which sizing and Vt
+swaps on 153 instances close (run 16). The outline is pinned at 526 rows.
+signoff/pending is empty. Open, in the order they will be taken:
+
+- The full rebuild by `make signoff` from a clean checkout with the current
+  flow files (new grid, new post-route route), its wall time, and the
+  netlist freeze that follows it. No database of the current flow files has
+  been routed yet, and no pass of the post-route route has run as `make`
+  runs it: run 17's passes were started by hand, pass 1 with a development
+  version (the run record says which).
+- Detailed routing peaks at 44.7 GB and the post-route route's first pass at
+  40.6 GB, above the 36 GB aimed at. The router's memory follows the
+  windows that hold any net it has loaded (runs/16-rebuild.rst,
+  runs/17-post-route-check.rst); thread count and allocator were ruled out.
 - The 1.14 GHz ECO on the frozen base, the hand-off views, the integration
   notes and the release.
-
-signoff/pending lists every open check with its reason.
 
 ## Own checks
 
 `make signoff` runs the sign-off command and then every own check, each as a
 target of its own (`make -k own-checks`), and fails if either does:
 
-| Check | Target | Result on the design of run 16 |
+| Check | Target | Result on the design of run 17 (run 16's cells) |
 | --- | --- | --- |
 | No unknown control output after reset, four-state Icarus simulation | `check-xstate` | passes (6,000 cycles) |
 | Utilization at the floorplan and after routing | `check-utilization` | passes: 51.9% and 57.6% |
 | Vt mix, SLVT at most 32% of cells | `check-vt-mix` | passes: 0.5% (773 of 145,895 cells) |
 | Clock-pin slew at every tree pin, every corner and mode | `check-clock-slew` | passes: 0 pins over 60 ps in both modes, 57.2 ps worst at the slow corner |
 | Scan shift through all 16 chains on the final netlist | `check-scan-shift` | passes: 16 chains, longest 1,352 flops |
-| Early static drop with the specification's macro power | `ir-estimate` | fails: 3.36% (VDD) and 2.98% (VSS) from default activity on the globally routed database, at the cells just below the estimator's accumulator macros (run 13 read 2.98% there) |
+| Early static drop with the specification's macro power | `ir-estimate` | passes on the power grid of commit 1778bc8 (clean build up to global route, run 17): 2.80% (VDD) and 2.98% (VSS) from default activity, worst at groups of XNOR2x2 cells; run 16's grid read 3.36% on VDD under the estimator's accumulator macros |
 
 `make ci` also runs the floorplan check on the globally placed database, and
 `make check-hold-ring` proves the hold ring's read index bound (see
@@ -173,16 +186,20 @@ placed database and the floorplan check. The stages are `make synth`,
 (repair of slow tree nets after a first global route), `global_route`,
 `route` (detailed route, fill and the extracted timing report), `eco` (the
 post-route repair: edits with extracted parasitics, then a route of only the
-nets whose pins changed, with every other net held as it was), `gds` and
-`picture`, each saving its database under `build/flow/` and rerun only when
+nets whose pins changed, in passes, with the routed nets within 10 um loaded
+and the rest set aside, each clean pass followed by a rule check of its new
+routes against every other net), `gds` and `picture`, each saving its database under `build/flow/` and rerun only when
 the content of its inputs changes. Every stage appends its wall time and peak
 memory to `build/flow/stage_times.txt`. The sign-off command and the own
 checks read the post-route database (`build/flow/7_eco`).
 `make signoff` builds the whole design from RTL to GDS and runs the sign-off
 command and the project's own checks. At 8 threads the stages up to global
 route take about 40 minutes under 4 GB, detailed routing 71 minutes at a
-45 GB peak, and the post-route repair about 30 minutes at a 39 GB peak
-(run 16), so the machine needs 48 GB of memory or some swap.
+45 GB peak (run 16), and the post-route repair about 1.5 hours at a 41 GB
+peak (edits 6 minutes; on run 16's database passes of 32, 15 and 12 minutes
+at 40.6, 20.1 and 14.9 GB, each clean pass followed by a check of 6 to 9
+minutes at 6.8 GB, run 17), so the machine needs 48 GB of memory or some
+swap.
 
 `make raised` times the final database at the raised clock (877 ps) by path
 class (`scripts/raised_clock.tcl`), and `eco/trial_877.tcl` shows what
