@@ -83,6 +83,8 @@ check-hold-ring:
 	sby -f -d build/formal/hold_ring_slot tests/formal/hold_ring_slot.sby
 
 include flow/backend.mk
+include eco/eco.mk
+include views/views.mk
 
 # own checks of what the sign-off command does not measure
 # Each is a target of its own, so that make -k runs all of them and reports every miss.

@@ -1,83 +1,558 @@
 Integration notes
 =================
 
-Luderick-FDE is delivered as one hard block, ``fde``, closed flat in ASAP7. The
-demodulator instantiates it four times, one per carrier, and each copy needs
-only its own clocks, resets, register port and sample streams. This note
-lists what the top level must provide and what it receives.
+Luderick-FDE is delivered as one hard block, ``fde``, closed flat in ASAP7
+with its 18 memories inside. The demodulator places four instances, one per
+wideband carrier, and each works alone with its own sample streams, register
+port and resets. Two revisions are delivered on one outline, pin placement
+and power grid: revision A, the base at 1.10 GHz, and revision B, which
+reaches 1.14 GHz by a timing ECO on revision A's routed database.
 
-Views
------
+Positions below are in um from the block's lower left corner, in orientation
+R0, and are taken from the database of run 17.
 
-The hand-off views are the GDS (cells and macros as instances, the memories
-being the kit's abstract models without layout), a LEF abstract with pins on
-their edges and obstructions on M1 to M7, one Liberty file per corner (each
-written in a session with only that corner loaded), the final netlist with
-scan, one SPEF per corner and the SDC of both modes
-(``constraints/func.sdc`` and ``constraints/shift.sdc``). They are written
-from the routed database, which does not exist yet, so only the SDC can be
-taken today.
+Outline and pins
+----------------
 
-Every figure that depends on the memories rests on their abstract,
-typical-only models and is an estimate.
+The block is a rectangle 2.5 times as wide as it is tall, with the data
+flowing from west to east.
 
-Clocks and resets
------------------
+.. list-table::
+   :header-rows: 1
 
-``clk_core`` enters at the middle of the south edge and ``clk_reg`` on the
-north edge. The two clocks are asynchronous, and the block's own crossings are
-bounded internally, so the top level needs no exception between them beyond
-its own. Port budgets count from the mean clock arrival at the port registers,
-so the top level balances its tree to the block's clock pin with the block's
-insertion delay taken from the Liberty view.
+   * - Quantity
+     - Value
+   * - Die
+     - 365.85 x 146.34 um (53,538 um2)
+   * - Core
+     - 355.05 x 142.02 um, 526 rows of 0.27 um
+   * - Margin between die and core
+     - 5.4 um on the west and east edges, 2.16 um on the north and south
+       edges
 
-Each reset is asserted asynchronously and released inside the block through
-its own synchronizer. Either reset must be held low for at least 100 ns.
-
-Power
------
-
-The block has one supply pair, VDD and VSS, on wide M8 and M9 straps that the
-top level joins from above. Signals use M1 to M7 only. The static drop limit of
-3% per rail applies to the block alone, so the top level's own drop adds to the
-block's figure.
-
-Pins
-----
+Signal pins lie on the die edge, on M4 along the west and east edges and on
+M5 along the north and south edges. Each is 0.024 um wide and 0.084 um deep,
+except ``clk_core``, which is 0.5 um deep.
 
 .. list-table::
    :header-rows: 1
 
    * - Edge
      - Ports
+     - Pins
+     - Layer
+     - Span (um)
    * - West
      - ``in_valid``, ``in_i``, ``in_q``, ``in_block_start``, ``in_pilot``
+     - 27
+     - M4
+     - y = 70.09 to 76.33
    * - East
-     - ``out_valid``, ``out_i``, ``out_q``, ``out_block_start``, ``out_pilot``,
-       ``out_frame_start``, ``out_slip``
+     - ``out_valid``, ``out_i``, ``out_q``, ``out_block_start``,
+       ``out_pilot``, ``out_frame_start``, ``out_slip``
+     - 37
+     - M4
+     - y = 68.89 to 77.53
    * - North
-     - ``clk_reg``, ``rst_reg_n``, ``reg_*``
+     - ``clk_reg``, ``rst_reg_n``, ``reg_req``, ``reg_write``, ``reg_addr``,
+       ``reg_wdata``, ``reg_ack``, ``reg_rdata``
+     - 81
+     - M5
+     - x = 110.41 to 129.61, ``clk_reg`` at 110.41
    * - South
-     - ``clk_core``, ``rst_core_n``, ``scan_en``, ``scan_mode``, ``scan_in``,
-       ``scan_out``
+     - ``scan_in``, ``scan_out``
+     - 32
+     - M5
+     - x = 5.05 to 17.53
+   * - South
+     - ``rst_core_n``, ``scan_mode``, ``clk_core``, ``scan_en``
+     - 4
+     - M5
+     - x = 182.65 to 183.13, ``clk_core`` at 182.94
 
-Every input is loaded by one register at the port and every output comes
-straight from a register. The budgets assume a ``BUFx4_ASAP7_75t_R`` driving
-each input and 10 fF on each output.
+Every input is captured by a register at the port, and every output comes
+straight from a register. The ports and their functions are listed in the
+interface specification, section Ports.
 
-Start-up
---------
+Power
+-----
 
-After power-up both resets are applied. The block then loads its
-configuration from the register port, which holds the reset values until
-software writes them. Software must write the reference spectrum (512 REF
-registers) and the configuration before the frame synchronizer sends the
-first pilot block. The reference words depend on the pilot block only, and
-the formula is in the specification, section Reference spectrum.
+The block has one supply pair, VDD and VSS. Its grid is built from these
+layers:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Direction
+     - Width (um)
+     - Pitch per net (um)
+     - Use
+   * - M1, M2
+     - along the rows
+     - 0.018
+     - 0.54
+     - Row rails
+   * - M5
+     - vertical
+     - 0.12
+     - 2.16
+     - Core straps, and straps across the memories' M4 supply pins
+   * - M6
+     - horizontal
+     - 0.288
+     - 4.32
+     - Core straps
+   * - M7
+     - vertical
+     - 0.544
+     - 10.8
+     - Core straps
+   * - M8
+     - horizontal
+     - 1.6
+     - 7.2
+     - Supply pins
+   * - M9
+     - vertical
+     - 1.6
+     - 21.6
+     - Supply pins
+
+The M8 and M9 straps are the VDD and VSS pins of the LEF abstract. The M8
+straps run from x = 5.4 to 360.45 and the M9 straps from y = 2.15 to 144.19,
+so both stop at the core edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Net
+     - M9 strap centres (x)
+     - M8 strap centres (y)
+   * - VSS
+     - 9.4 + 21.6 n, n = 0 to 16
+     - 6.16 + 7.2 n, n = 0 to 19
+   * - VDD
+     - 13.0 + 21.6 n, n = 0 to 16
+     - 9.76 + 7.2 n, n = 0 to 18
+
+The top level feeds the block from above its M9 straps, either through V9
+from bumps on the pad layer or with its own M9 straps laid exactly over the
+block's, so that the two merge. The second way needs each instance placed so
+that the top's M9 straps fall on the block's positions. The block's M8 straps
+can't be reached from the side, because they end 5.4 um inside the die edge.
+
+The static drop limit of 3% per rail is shared between the block and the top
+level, since their drops add. The block's figure is taken with every M9
+strap held at the supply, so the top level must feed every strap, and its
+own drop up to the straps must stay within what the block leaves.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - Block (sign-off, run 17)
+     - Left to the top level
+   * - VDD
+     - 1.92% (13.5 mV)
+     - 1.08%
+   * - VSS
+     - 1.85%
+     - 1.15%
+
+Sign-off took these figures at the workload's 191.8 mW, with the worst point
+at ``u_ifft.u_dl1``, on the grid of run 16, which run 17 keeps. The current
+grid, whose M5 straps reach the rows next to the memories, reads 2.80% (VDD)
+and 2.98% (VSS) in the project's early estimate at global route, which uses
+the specification's memory power and a default activity (run 17). The
+figures above will be taken again from the sign-off of the rebuild. The
+block contains no decap cells, and dynamic drop has not been analysed.
+
+Clocks and port timing
+----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Pin
+     - Function mode
+     - Shift mode
+     - Uncertainty (hold, setup)
+   * - ``clk_core``
+     - south, middle
+     - 909 ps (revision A), 877 ps (revision B)
+     - 10 ns
+     - 8 ps, 27.3 ps in ``func`` and 300 ps in ``shift``
+   * - ``clk_reg``
+     - north
+     - 10 ns
+     - 10 ns
+     - 8 ps, 300 ps
+
+The two clocks are asynchronous. They meet only inside the block, at the
+register port's handshake and at the core reset's synchronizer, and every
+path between them is bounded there by one ``clk_core`` period with no hold
+check. Timing assumes 5% on-chip variation on cells and nets, and 10% on the
+memories, which have a typical view only.
+
+The flow's clock report on the database of run 17 gives the insertion delay
+below, as late arrival with its 5% derate. The port registers are those on
+paths with a port budget.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Corner
+     - Registers
+     - Insertion (ps)
+     - Mean (ps)
+     - Port registers
+     - Their mean (ps)
+     - Furthest from it (ps)
+   * - ``clk_core``
+     - slow
+     - 20,275
+     - 416.0 to 528.7
+     - 446.1
+     - 91
+     - 440.3
+     - 13.4
+   * - ``clk_core``
+     - fast
+     - 20,275
+     - 264.5 to 338.3
+     - 285.5
+     - 91
+     - 283.5
+     - 8.3
+   * - ``clk_reg``
+     - slow
+     - 350
+     - 109.3 to 113.4
+     - 111.6
+     - 80
+     - 111.8
+     - 1.6
+   * - ``clk_reg``
+     - fast
+     - 350
+     - 63.3 to 67.1
+     - 65.2
+     - 80
+     - 65.5
+     - 1.6
+
+Sign-off of run 17 reads a ``clk_core`` latency of 412.6 ps at the slow
+corner and a skew of 104.8 ps, and finds the port registers within 18.5 ps
+of their mean arrival, against a limit of 30 ps. The worst clock-pin slew is
+57.2 ps at the slow corner by the project's own check of every tree pin and
+46.0 ps at the typical corner in sign-off, against a limit of 60 ps. In the
+top level's tree, each instance's ``clk_core`` pin is a sink whose port
+registers follow it by their mean arrival above, and the Liberty view of each
+corner carries the block's clock tree path for it.
+
+Port budgets count from the clock arrival at the register nearest the mean
+arrival of all the clock's registers (the SDC's reference pin, chosen at
+every corner), not from the clock pin. The budget is the part of the period
+left to the top level. Every minimum delay is zero, so the hold checks at the
+ports assume that data changes no earlier than the reference edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Delay outside the block
+     - Revision A
+     - Revision B
+     - Shift mode
+   * - ``in_valid``, ``in_i``, ``in_q``, ``in_block_start``, ``in_pilot``
+     - ``clk_core``
+     - input, 40% of the period
+     - 364 ps
+     - 351 ps
+     - 4.0 ns
+   * - ``out_*``
+     - ``clk_core``
+     - output, 45% of the period
+     - 409 ps
+     - 395 ps
+     - 4.5 ns
+   * - ``reg_req``, ``reg_write``, ``reg_addr``, ``reg_wdata``
+     - ``clk_reg``
+     - input
+     - 5 ns
+     - 5 ns
+     - 5 ns
+   * - ``reg_ack``, ``reg_rdata``
+     - ``clk_reg``
+     - output
+     - 5 ns
+     - 5 ns
+     - 5 ns
+   * - ``scan_en``, ``scan_mode``, ``scan_in[14:0]``
+     - ``clk_core``
+     - input, 40% of the period
+     - 364 ps
+     - 351 ps
+     - 4.0 ns
+   * - ``scan_out[14:0]``
+     - ``clk_core``
+     - output, 45% of the period
+     - 409 ps
+     - 395 ps
+     - 4.5 ns
+   * - ``scan_in[15]``
+     - ``clk_reg``
+     - input
+     - 4.0 ns
+     - 4.0 ns
+     - 4.0 ns
+   * - ``scan_out[15]``
+     - ``clk_reg``
+     - output
+     - 4.5 ns
+     - 4.5 ns
+     - 4.5 ns
+
+The budgets assume a ``BUFx4_ASAP7_75t_R`` driving every input and 10 fF on
+every output. The hand-off Liberty views are written from the same
+constraints without ``set_driving_cell``, because the timing model would
+otherwise count the clock port's driver into every arc. Each corner (slow,
+typical, fast) is written in a session of its own, since with several corners
+loaded every view takes the slow corner's clock-to-output.
+
+The Liberty views hold no path inside the block, so flat timing of the top
+level with each instance's netlist and SPEF is needed across the boundary.
+For it, the block's own exceptions in the SDC views (the bounds on the
+register port's crossings and on the reset ports) must be read with each
+instance's path in front of their cell names. The block keeps at least 5 ps
+of hold beyond its 8 ps uncertainty at the fast corner, because the top
+level's clock variation reaches its internal paths too.
+
+Reset and start-up
+------------------
+
+Each clock domain has its own active-low reset, ``rst_core_n`` and
+``rst_reg_n``, asserted asynchronously and released inside the block through
+a two-stage synchronizer. Every other flip-flop resets synchronously from the
+synchronizer's output, so both clocks must run while a reset is held. Each
+reset must be held low for at least 100 ns.
+
+After power-up the top level brings the block up in this order:
+
+1. Hold ``scan_en`` and ``scan_mode`` low, start both clocks and hold both
+   resets low for at least 100 ns.
+2. Release the resets. The register port then sends every configuration
+   word to the core, followed by a load-complete mark. A register access to
+   a core-side target is not acknowledged until the mark has arrived, and
+   then completes normally.
+3. Program the configuration registers (0x001 to 0x008) and write all 512
+   reference words (REF, 0x800 to 0x9FF), as the interface specification,
+   section Registers, lists them. Neither reset clears the reference memory,
+   so it holds no valid data after power-up. The reference words follow from
+   the pilot block as the specification, section Reference spectrum, gives.
+4. Start the sample stream. The first block accepted is the next pilot
+   block, which starts a frame.
+
+A core reset alone clears the core's control state and leaves the register
+file intact. The register port sends the configuration again, and the input
+starts at the next pilot block. A register reset alone returns every
+register to its reset value and sends those values to the core, which keeps
+running, so the configuration must then be programmed again. A transfer in
+progress at a register reset is abandoned without an acknowledge and must be
+repeated, and so must a REF write, because whether it reached the memory is
+not defined. The behaviour of each reset is given in the specification,
+section Reset.
+
+In normal operation the top level must hold these conditions:
+
+- ``scan_en`` and ``scan_mode`` low, which also keeps ``scan_out`` low.
+- ``in_valid`` high on all 512 cycles of a block, from the cycle of
+  ``in_block_start``, with ``in_pilot`` given in that cycle.
+- Every output sample taken in the cycle in which it appears, since the
+  block has no backpressure.
+- ``reg_write``, ``reg_addr`` and ``reg_wdata`` held with ``reg_req`` until
+  ``reg_ack`` is high, as the interface specification, section Register
+  port, describes.
+- A gap of at least L(P) cycles between frames, for a new pilot spacing to
+  take effect.
+- An input level below about 0.18 of full scale rms per component, above
+  which the transforms saturate.
+
+Keep-outs and routing
+---------------------
+
+The block keeps its own clearances, and all of them lie inside its outline:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Keep-out
+     - Size
+     - Contents
+   * - Margin outside the core
+     - 5.4 um west and east, 2.16 um north and south
+     - No rows, cells or supply straps
+   * - Memory halo
+     - 2 um
+     - No rows or taps around a memory
+   * - Pin front
+     - 4.5 um
+     - No rows in front of a memory's pin edge, so that a shared channel
+       has none at all
+   * - Memory grid
+     - 2 um at the sides, 1 um above and below
+     - The core grid stops there, and the memory grid's M5 straps take over
+
+The top level needs no halo around the block for the block's sake. No rule
+check has been run with top-level cells or wires beside the block.
+
+Inside the block signals route on M1 to M7, which the LEF abstract
+obstructs over the whole outline, so the top level reaches the block only at
+its pins. M8 and M9 carry power only, at both levels. The abstract leaves
+them unobstructed, since the block has nothing on them but its supply
+straps, which are its VDD and VSS pins. The top level therefore
+routes no signal over the block, and its supply meets the block's M8 and M9
+straps as described under Power.
 
 Scan
 ----
 
-The block has 16 scan chains, 15 on ``clk_core`` and one on ``clk_reg``.
-Chain N runs from ``scan_in[N]`` to ``scan_out[N]``. The chain lengths and
-polarities are written with the netlist (``scan_chains.txt``).
+The block has full scan in 16 chains. Every flip-flop is on a chain except
+the four stages of the two reset synchronizers (run 17). The chains shift
+with ``scan_en`` and ``scan_mode`` high, at up to 100 MHz on both clocks. In
+shift mode the reset synchronizers are bypassed and the reset ports drive
+their flip-flops directly. The kit's scan flip-flop has an inverted output
+only, so a chain of odd length inverts.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain N
+     - Ports
+     - Clock
+     - Flip-flops
+     - Inverting
+   * - 0 to 2, 10 to 14
+     - ``scan_in[N]`` to ``scan_out[N]``
+     - ``clk_core``
+     - 1,352
+     - no
+   * - 3 to 9
+     - ``scan_in[N]`` to ``scan_out[N]``
+     - ``clk_core``
+     - 1,351
+     - yes
+   * - 15
+     - ``scan_in[15]`` to ``scan_out[15]``
+     - ``clk_reg``
+     - 348
+     - no
+
+The lengths are those of run 17's netlist, where the project's shift
+simulation passed data through all 16 chains. Only the ``func`` and
+``shift`` modes are timed, so capture (``scan_en`` low with ``scan_mode``
+high) is not signed off, and no test patterns are delivered.
+
+Views
+-----
+
+``make views`` writes the hand-off views of revision A to
+``build/views/base`` and those of revision B to ``build/views/eco``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Contents
+   * - GDS
+     - The full layout. The memories are the kit's abstract models, so
+       their cells are empty.
+   * - LEF abstract
+     - Outline, signal and supply pins, and obstructions over the whole
+       outline on M1 to M7 and the threshold-voltage layers
+   * - Liberty
+     - Slow (SS), typical (TT) and fast (FF) corners
+   * - Netlist
+     - With and without the physical cells (taps and fill)
+   * - SPEF
+     - One per corner. The kit has one set of extraction rules, so all
+       three carry the same parasitics.
+   * - SDC
+     - ``func`` and ``shift``
+
+Every figure that depends on the memories rests on their abstract,
+typical-only models and is an estimate.
+
+Revisions
+---------
+
+Revision A
+~~~~~~~~~~
+
+Revision A is the base at 1.10 GHz. Its database is that of run 17, which
+signed off with SIGNOFF PASS, 29 checks passed, and its views are written
+from it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+     - Run
+   * - Setup slack in ``func``
+     - +10.9 ps slow, +250.2 ps typical, +298.0 ps fast, TNS 0
+     - run 17
+   * - Hold slack in ``func`` and ``shift``
+     - +12.9 ps slow, +9.4 ps typical, +6.9 ps fast
+     - run 17
+   * - Cells, without taps and fill
+     - 145,895, of which 773 (0.5%) SLVT
+     - run 17
+   * - Utilization
+     - 57.6% routed, 58.0% with taps
+     - run 17
+   * - Throughput
+     - 1 sample per cycle
+     - run 17
+   * - Latency at P = 2, 3, 4
+     - 2,185, 2,697 and 3,209 cycles, constant
+     - run 17
+   * - Routing, DRC and LVS
+     - No rule marker, short or open
+     - run 17
+
+Its known limits:
+
+- Run 17 keeps the power grid of run 16. The flow files have since changed
+  only in the memories' M5 straps and in the post-route route, and their
+  full rebuild from a clean checkout (``make signoff``), after which the
+  netlist is frozen, has not run. The rebuild's views will replace those of
+  run 17, with the outline, pins and M8 and M9 straps made by the same
+  scripts.
+- Sign-off finds no antenna rules in the kit, so antennas are not checked.
+- Flat timing with the top level, dynamic drop and timing in capture mode
+  have not been run.
+
+Revision B
+~~~~~~~~~~
+
+Revision B reaches 1.14 GHz by a timing ECO on revision A's routed database.
+Function, floorplan, macro placement, pins and power grid are frozen, so its
+outline, pins, supply straps and register map are those of revision A, while
+every view is written again from its own database. The ECO may size cells,
+swap their threshold voltage within the cap of 32% SLVT cells, add buffers
+and move cells, and it touches at most 4% of the instances over all its
+rounds. Each round is a script in ``eco/`` on the routed database, proved
+equivalent to the frozen netlist and signed off at 1.14 GHz with its own
+configuration (``signoff/fde_eco.toml``), which checks that the logic,
+ports, pins, outline and the M8, V8 and M9 layers are unchanged. Its port
+budgets follow the period as given under Clocks and port timing.
+
+No round has been signed off yet. The rounds and their sign-off are recorded
+in ``runs/``.
+
+.. revision B figures: from the ECO sign-off run
