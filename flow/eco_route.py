@@ -1,5 +1,6 @@
 import hashlib
 import os
+import re
 
 import odb
 from openroad import Design, Tech
@@ -15,20 +16,33 @@ design.readDb(source)
 block = design.getBlock()
 
 
-def drc_nets(report):
-    names = set()
+def drc_pairs(report):
+    pairs = []
     with open(report) as lines:
         for line in lines:
             if line.strip().startswith("srcs:"):
-                names.update(token[4:] for token in line.split()[1:] if token.startswith("net:"))
-    return names
+                pairs.append({token[4:] for token in line.split()[1:] if token.startswith("net:")})
+    return pairs
+
+
+def listed(path):
+    return set(open(path).read().split()) if os.path.exists(path) else set()
 
 
 # A pass that ended with violations, the router's or those of the check after it (eco_check.py), hands their nets
-# to the next one, since a wire that the router did not load can't give way to a new one.
+# to the next one, since a wire that the router did not load can't give way to a new one. Where a routed net that
+# no pass opened was moved by the router onto a net it had not loaded (run 18: clock nets, in every pass), only
+# that other net is taken up. Opening the moved net again would route all of it anew, with every net near any of
+# its branches loaded, and in run 18 each such pass moved other clock nets onto more unloaded nets.
 if route_pass > 1:
+    opened = listed(f"{out}/eco_open.txt")
+    moved = listed(f"{out}/eco_moved.txt") - opened
+    names = set()
+    for pair in drc_pairs(f"{out}/eco_drc_{route_pass - 1}.rpt"):
+        kept = pair & moved
+        names.update(pair - kept if len(pair) == 2 and len(kept) == 1 else pair)
     released = 0
-    for name in sorted(drc_nets(f"{out}/eco_drc_{route_pass - 1}.rpt")):
+    for name in sorted(names):
         net = block.findNet(name)
         if net is None:
             raise SystemExit(f"eco: net {name} of the last pass's violations not found")
@@ -116,8 +130,11 @@ print(f"eco: {len(open_list)} nets to route, {len(neighbours)} neighbouring nets
       f" {len(distant)} distant nets set aside")
 # every net that a pass routes, for the check after it
 rerouted = f"{out}/eco_rerouted.txt"
-with open(rerouted, "w" if route_pass == 1 else "a") as names:
-    names.writelines(net.getName() + "\n" for net in open_list)
+if route_pass == 1 and os.path.exists(f"{out}/eco_moved.txt"):
+    os.remove(f"{out}/eco_moved.txt")
+for path in (rerouted, f"{out}/eco_open.txt"):
+    with open(path, "w" if route_pass == 1 else "a") as names:
+        names.writelines(net.getName() + "\n" for net in open_list)
 
 signatures = {net.getName(): wire_signature(net) for net in neighbours}
 distant_signatures = {net.getName(): (net.getWire().length(), net.getWire().count()) for net in distant}
@@ -148,31 +165,59 @@ report = f"{out}/eco_drc_{route_pass}.rpt"
 if os.path.exists(report):
     os.remove(report)
 route = f"detailed_route -output_drc {report} -droute_end_iter 10 -verbose 1"
-if design.evalTclString(f"catch {{{route}}} message") != "0":
-    raise SystemExit("eco: detailed route failed: " + design.evalTclString("set message"))
+route_log = f"{out}/eco_route_{route_pass}.txt"
+design.evalTclString(f"utl::teeFileBegin {route_log}")
+failed = design.evalTclString(f"catch {{{route}}} message") != "0"
+design.evalTclString("utl::teeFileEnd")
+
 
 # distant nets back, with the wires they had
-changed = 0
-for net in distant:
-    wire, iterms = detached[net.getName()]
-    if net.getWire() is not None:
-        changed += 1
-        continue
-    for iterm in iterms:
-        iterm.connect(net)
-    wire.attach(net)
-    for layer, via_layer, box, congested, jumper, connected in guides[net.getName()]:
-        guide = odb.dbGuide_create(net, layer, via_layer, box, congested)
-        guide.setIsJumper(jumper)
-        guide.setIsConnectedToTerm(connected)
-    if (net.getWire().length(), net.getWire().count()) != distant_signatures[net.getName()]:
-        changed += 1
-if changed:
-    raise SystemExit(f"eco: {changed} distant nets did not get their wires back unchanged")
+def restore_distant():
+    changed = 0
+    for net in distant:
+        wire, iterms = detached[net.getName()]
+        if net.getWire() is not None:
+            changed += 1
+            continue
+        for iterm in iterms:
+            iterm.connect(net)
+        wire.attach(net)
+        for layer, via_layer, box, congested, jumper, connected in guides[net.getName()]:
+            guide = odb.dbGuide_create(net, layer, via_layer, box, congested)
+            guide.setIsJumper(jumper)
+            guide.setIsConnectedToTerm(connected)
+        if (net.getWire().length(), net.getWire().count()) != distant_signatures[net.getName()]:
+            changed += 1
+    if changed:
+        raise SystemExit(f"eco: {changed} distant nets did not get their wires back unchanged")
+
+
+# The router can stop before routing on a pin that has no access point (DRT-1231), on a net that no pass opened
+# (run 18, pass 3: a scan enable pin beside a rerouted clock net). That pin's net loses its wires as well, and the
+# next pass routes it with the others.
+if failed:
+    message = design.evalTclString("set message")
+    pins = re.findall(r"Pin (\S+) does not have access point", open(route_log).read())
+    if "DRT-1231" not in message or not pins:
+        raise SystemExit("eco: detailed route failed: " + message)
+    restore_distant()
+    with open(report, "w") as entries:
+        for pin in pins:
+            name, term = pin.rsplit("/", 1)
+            inst = block.findInst(name) or block.findInst(name.replace("\\", ""))
+            net = inst.findITerm(term).getNet() if inst is not None and inst.findITerm(term) else None
+            if net is None:
+                raise SystemExit(f"eco: pin {pin} without access point not found on a net")
+            entries.write(f"violation type: Access\n    srcs: net:{net.getName()}\n")
+            print(f"eco: pin {pin} has no access point, its net {net.getName()} goes to the next pass")
+    design.writeDb(f"{out}/7_2_eco_pass{route_pass}.odb")
+    raise SystemExit(3)
+restore_distant()
 # neighbours that the router rerouted join the nets that the check after the pass looks at
 moved = [net.getName() for net in neighbours if wire_signature(net) != signatures[net.getName()]]
-with open(rerouted, "a") as names:
-    names.writelines(name + "\n" for name in moved)
+for path in (rerouted, f"{out}/eco_moved.txt"):
+    with open(path, "a") as names:
+        names.writelines(name + "\n" for name in moved)
 print(f"eco: {len(moved)} neighbouring nets rerouted")
 unrouted = [net.getName() for net in block.getNets()
             if net.getSigType() in ("SIGNAL", "CLOCK") and net.getWire() is None
