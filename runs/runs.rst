@@ -190,3 +190,21 @@ stage.
      - 0 (sign-off, after pass 3)
      - 20,824
      - 17-post-route-check.rst
+   * - First rebuild from a clean checkout: stopped in the post-route route's pass 3 (3 h 31 min); stage completed by hand with the changed route (passes 3 and 4, no marker)
+     - clean rebuild to post-route pass 3; completion and sign-off by hand
+     - +0.5
+     - 0.0
+     - +6.7
+     - 0
+     - 0 (sign-off)
+     - 20,820
+     - 18-clean-rebuild.rst
+   * - Timing ECO round 1 at 877 ps on run 18's database (development): 140 Vt swaps ranked by endpoints repaired, no reroute
+     - ECO round, sign-off on extracted parasitics (fails only record)
+     - +5.0
+     - 0.0
+     - +6.7
+     - 0
+     - 0 (sign-off)
+     - 20,820
+     - 19-eco-round1.rst

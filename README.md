@@ -17,7 +17,7 @@ revision by timing ECO.
 | --- | --- | --- | --- |
 | Core clock | 1.10 GHz (909 ps), slow corner, 5% OCV | Sign-off after the post-route repair: setup +10.9 ps (slow), +250.2 ps (typical), +298.0 ps (fast), TNS 0 in `func`; `shift` +4,557 ps | runs/17-post-route-check.rst |
 | Hold | 8 ps uncertainty | Sign-off after the post-route repair: +12.9 ps (slow), +9.4 ps (typical), +6.9 ps (fast), in `func` and `shift` | runs/17-post-route-check.rst |
-| Raised clock | 1.14 GHz (877 ps) by ECO | ECO not started. At 877 ps the rebuilt base fails at 98 endpoints (WNS -20.7 ps, TNS -893.1 ps), all closed by sizing and Vt swaps on 153 instances in a trial | runs/15-raised-clock.rst, runs/16-rebuild.rst |
+| Raised clock | 1.14 GHz (877 ps) by ECO | In development, not signed off: on run 18's database (90 endpoints failing, WNS -31.5 ps at 877 ps) round 1 closes setup with 140 Vt swaps (0.10% of instances, 0.6% SLVT, no reroute): setup +5.0 ps slow, hold +6.7 ps fast; its sign-off fails only `record` | runs/18-clean-rebuild.rst, runs/19-eco-round1.rst |
 | Throughput | 1 sample per cycle | 1.0000 (bench run `workload`) | sign-off bench |
 | Latency | constant, at most 3,232 cycles | 2,185 / 2,697 / 3,209 cycles at P = 2 / 3 / 4, spread 0 | sign-off bench |
 | Function | every output against the model | 12 bench runs bit for bit, on the RTL and on the routed netlist (run 16) | sign-off bench and gatesim |
@@ -45,52 +45,57 @@ configuration of commit c222215. Run 17's come from run 16's routed base and
 post-route edits, routed again by the post-route route of commits bf862c7
 and 78f315e (run 17's record says which pass ran with which), and the same
 sign-off configuration; its early drop estimate from a clean build of commit
-1778bc8 up to global route. Figures that depend on the memories rest on the kit's abstract, typical-only
-SRAM models and are estimates.
+1778bc8 up to global route. Run 18's come from the flow files of commit
+55d2e8e up to the post-route route's second pass, then passes 3 and 4 by the
+post-route route of commit 953f498, and the sign-off configuration of commit
+55d2e8e. Run 19's come from round 1 and the ECO configuration of commit
+32875f1 (its stream with the per-round technology file of this commit) on
+run 18's database. Figures that depend on the memories rest on the kit's
+abstract, typical-only SRAM models and are estimates.
 
 ## Status
 
-The signed-off design is now that of run 17: run 16's base (delay lines
+The signed-off design is still that of run 17: run 16's base (delay lines
 facing their own butterflies, flow files of commit 4bf8443) with its
 post-route edits routed again by the post-route route of commits bf862c7
 and 78f315e, signed off at 1.10 GHz with SIGNOFF PASS, 29 checks passed
 (sign-off configuration of commit c222215; runs/17-post-route-check.rst).
-It keeps run 16's power grid, so the current flow files, whose grid changed
-since, do not build it exactly. What changed since run 16:
+It keeps run 16's power grid, so the current flow files do not build it
+exactly, and the netlist is not frozen yet.
 
-- Run 16's sign-off failed routing and drc on 57 corner-spacing and
-  end-of-line markers between the post-route routes and the untouched nets,
-  which that route held as special wiring: the router checks no such rule
-  from a fixed shape to its own routes. The post-route route now loads the
-  routed nets within 10 um of the open nets as routed nets and sets the rest
-  aside while the router runs, and after each clean pass a rule check of
-  every net that differs from the stage's start, against every other net,
-  sends the nets of any new marker to another pass. Run 17 took three
-  passes (554, 6 and 3 nets); its first sign-off, after pass 2, found two
-  shorts that the check of the time missed, because it took the rerouted
-  nets from the router's own count.
-- The power grid's core straps now reach the rows next to the memories
-  (commit 1778bc8): the early drop estimate reads 2.80% (VDD) and 2.98%
-  (VSS) on a clean build of that commit up to global route, where run 16's
-  grid read 3.36%.
+The first rebuild from a clean checkout (run 18, `make signoff` at commit
+55d2e8e; runs/18-clean-rebuild.rst) stopped after 3 h 31 min in the third
+pass of the post-route route. Its first two passes each ended with rule
+markers between clock nets that the router had moved and nets it had set
+aside, and taking up both nets of each marker spread the passes instead of
+closing them. Its third pass then stopped on a scan-enable pin without an
+access point (DRT-1231). The post-route route now takes up only the other net
+where a marker involves a moved net that no pass opened, and hands the nets of
+pins without access to the next pass. Run by hand on the attempt's saved
+database, it closed the stage in two more passes with no marker (5 and 6
+nets). Signed off by hand from there
+(configuration of commit 55d2e8e), the completed base passes with 29 checks:
+setup +0.5 ps at the slow corner, hold +6.7 ps at the fast corner, drop
+1.92% (VDD) and 1.85% (VSS) on the current power grid, 492 nets rerouted.
+The post-route stage's routes took about 10 ps of setup headroom, so at
+877 ps this base fails at 90 endpoints by up to 31.5 ps. Round 1 of the
+timing ECO closed them on this database with 140 Vt swaps and no reroute
+(run 19, runs/19-eco-round1.rst).
 
-The RTL is frozen, and no report has called for a change: at 877 ps the
-rebuilt base fails at 98 endpoints by at most 20.7 ps, which sizing and Vt
-swaps on 153 instances close (run 16). The outline is pinned at 526 rows.
-signoff/pending is empty. Open, in the order they will be taken:
+The RTL is frozen, and no report has called for a change. signoff/pending
+is empty. Open, in the order they will be taken:
 
-- The full rebuild by `make signoff` from a clean checkout with the current
-  flow files (new grid, new post-route route), its wall time, and the
-  netlist freeze that follows it. No database of the current flow files has
-  been routed yet, and no pass of the post-route route has run as `make`
-  runs it: run 17's passes were started by hand, pass 1 with a development
-  version (the run record says which).
-- Detailed routing peaks at 44.7 GB and the post-route route's first pass at
-  40.6 GB, above the 36 GB aimed at. The router's memory follows the
-  windows that hold any net it has loaded (runs/16-rebuild.rst,
+- The full rebuild by `make signoff` from a clean checkout, now with the
+  changed post-route route (second attempt), its wall time, and the netlist
+  freeze that follows it.
+- Detailed routing peaks at 46.7 GB (run 18) and the post-route route's
+  first pass at 41.8 GB, above the 36 GB aimed at. The router's memory
+  follows the windows that hold any net it has loaded (runs/16-rebuild.rst,
   runs/17-post-route-check.rst); thread count and allocator were ruled out.
 - The 1.14 GHz ECO on the frozen base, the hand-off views, the integration
-  notes and the release.
+  notes and the release. Their scripts are in place and were run on the
+  databases of runs 17 and 18 (see Use), but nothing of the ECO is signed
+  off: its rounds start from the frozen base, which does not exist yet.
 
 ## Own checks
 
@@ -173,7 +178,9 @@ because the bench may not reach inside the design.
 | `constraints/` | SDC for the `func` and `shift` modes |
 | `flow/` | Synthesis, floorplan, power grid, placement, scan, clock tree and routing stages |
 | `scripts/` | Checks of what the sign-off command does not measure |
-| `signoff/` | Sign-off configuration, locked limits and open items |
+| `eco/` | Timing ECO rounds for 1.14 GHz, their report and their own check |
+| `views/` | Hand-off views of both revisions |
+| `signoff/` | Sign-off configurations of both revisions, locked limits and open items |
 | `runs/` | Run table, run records and report excerpts |
 
 ## Use
@@ -194,16 +201,30 @@ memory to `build/flow/stage_times.txt`. The sign-off command and the own
 checks read the post-route database (`build/flow/7_eco`).
 `make signoff` builds the whole design from RTL to GDS and runs the sign-off
 command and the project's own checks. At 8 threads the stages up to global
-route take about 40 minutes under 4 GB, detailed routing 71 minutes at a
-45 GB peak (run 16), and the post-route repair about 1.5 hours at a 41 GB
-peak (edits 6 minutes; on run 16's database passes of 32, 15 and 12 minutes
-at 40.6, 20.1 and 14.9 GB, each clean pass followed by a check of 6 to 9
-minutes at 6.8 GB, run 17), so the machine needs 48 GB of memory or some
-swap.
+route take about 55 minutes under 4 GB, detailed routing 72 minutes at a
+46.7 GB peak, and the post-route repair 1 to 1.5 hours at a 42 GB peak
+(edits 5 minutes; passes of 33, 17 and 15 minutes at 41.8, 24.3 and
+20.2 GB, each clean pass followed by a check of 8 to 10 minutes at 6.9 GB,
+run 18), so the machine needs 48 GB of memory or some swap.
 
 `make raised` times the final database at the raised clock (877 ps) by path
-class (`scripts/raised_clock.tcl`), and `eco/trial_877.tcl` shows what
-sizing and Vt swaps alone recover there, without writing the database.
+class (`scripts/raised_clock.tcl`).
+
+The timing ECO for 1.14 GHz starts from the base's final database
+(`build/flow/7_eco`) and writes each round under `build/eco/`:
+`make eco-rounds` runs the rounds (round 1, `eco/round1.tcl`, swaps the
+threshold voltage of cells on failing paths, ranked by the failing endpoints
+each swap repairs), `make signoff-eco` streams the last round, runs the sign-off
+command with `signoff/fde_eco.toml` and the ECO's own checks (`eco-checks`:
+macros and supply grid held, instances touched within 4%, Vt mix, clock-pin
+slew, scan shift, utilization) and checks both revisions' hand-off views.
+`make views` writes the views of the base and of the ECO under
+`build/views/` (GDS, LEF abstract, Liberty at the slow, typical and fast
+corners, netlists with and without physical cells, SPEF per corner, SDC per
+mode), and `make check-views` reads them back and compares the Liberty's port
+arcs with flat timing of the routed database within 2 ps at each corner.
+`make check-held-fault` and `make check-views-shifted-base` show those two
+checks failing on a damaged copy.
 
 Tools needed: the `signoff` sign-off command, OpenROAD, Yosys (with
 `read_slang`), SymbiYosys, Verilator, Icarus Verilog, KLayout, GNU time, the
