@@ -48,9 +48,8 @@ sign-off configuration; its early drop estimate from a clean build of commit
 1778bc8 up to global route. Run 18's come from the flow files of commit
 55d2e8e up to the post-route route's second pass, then passes 3 and 4 by the
 post-route route of commit 953f498, and the sign-off configuration of commit
-55d2e8e. Run 19's come from round 1 and the ECO configuration of commit
-32875f1 (its stream with the per-round technology file of this commit) on
-run 18's database. Figures that depend on the memories rest on the kit's
+55d2e8e. Run 19's come from round 1, its stream and the ECO configuration of
+commit 32875f1, on run 18's database. Figures that depend on the memories rest on the kit's
 abstract, typical-only SRAM models and are estimates.
 
 ## Status
