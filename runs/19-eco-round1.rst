@@ -109,13 +109,31 @@ latencies of 2,185, 2,697 and 3,209 cycles at P = 2, 3 and 4, spread 0, and
 equivalence with run 18's netlist, the RTL proof, mutants, routing, DRC and
 LVS passed.
 
-Not run or not shown
+Own checks and views
 --------------------
 
-* The round on the frozen base, its recorded figures and its own checks as
-  part of a clean ``make signoff``.
-* The ECO's clock-slew, scan-shift and utilization checks were still
-  running when this record was written; ``check_held`` and the Vt mix
-  passed.
-* The hand-off views of this database (``make views``) and their check; the
-  views were built and checked only on run 17's database.
+The ECO's own checks (``make -k eco-checks``, by hand with the stages' files
+held) passed: the held check (above), the Vt mix, clock-pin slew in
+``func`` at 877 ps and in ``shift`` (0 pins over 60 ps), scan shift through
+all 16 chains of the round's netlist, and utilization (57.6% routed).
+
+``make -j 3 views check-views check-views-shifted-eco`` wrote both
+revisions' views from run 18's and run 19's databases in 8 min 20 s (each
+Liberty corner about 50 s at 2.1 GB in a session of its own, each flat SDC
+about 2 min 20 s at 4.9 GB). The check read every view back, found the 181
+signal pins and both supplies alike in the LEF, the three Liberty files and
+both netlists, and matched all 506 Liberty arcs with flat timing within
+0.003 ps at each corner, for both revisions. The LEF obstructs M1 to M7 and
+the threshold-voltage layers over the whole outline and leaves M8 and M9 to
+the supply pins. On a copy of the ECO's slow view with one setup arc moved
+by 20 ps the check failed as it should::
+
+    check_views: FAIL: slow: setup in_block_start clk_core rise is -194.05 ps in Liberty and -214.05 ps flat
+
+Not run
+-------
+
+* The round on the frozen base, its recorded figures, and both revisions in
+  one clean ``make signoff``.
+* A read of the views by another tool than OpenROAD, and flat timing of a
+  top level with four instances.
