@@ -76,7 +76,7 @@ ci-function:
 # The function checks and the flow share the machine, so they run side by side.
 ci:
 	python3 -m pytest -q model/tests
-	$(MAKE) -j 2 ci-function ci-flow check-hold-ring
+	$(MAKE) -j 2 ci-function ci-flow check-hold-ring check-freeze check-freeze-fault
 
 # the hold ring's read index stays within its five entries for every pilot spacing the register file accepts
 check-hold-ring:
@@ -88,13 +88,28 @@ include views/views.mk
 
 # own checks of what the sign-off command does not measure
 # Each is a target of its own, so that make -k runs all of them and reports every miss.
-OWN_CHECKS := check-xstate check-utilization check-vt-mix check-clock-slew check-scan-shift ir-estimate
+OWN_CHECKS := check-freeze check-xstate check-utilization check-vt-mix check-clock-slew check-scan-shift ir-estimate
 .PHONY: own-checks $(OWN_CHECKS)
 
 own-checks: $(OWN_CHECKS)
 
 check-xstate:
 	sh scripts/xstate_sim.sh
+
+# the base's inputs are those of the netlist freeze (signoff/frozen_base.sha256)
+.PHONY: check-freeze check-freeze-fault
+check-freeze:
+	python3 scripts/check_freeze.py
+
+# the same check on a copy with one stage script changed by a comment line, which must fail
+check-freeze-fault:
+	rm -rf build/freeze_fault && mkdir -p build/freeze_fault/signoff build/freeze_fault/constraints
+	cp -r rtl flow Makefile build/freeze_fault/
+	cp constraints/fde.sdc constraints/func.sdc constraints/shift.sdc build/freeze_fault/constraints/
+	cp signoff/frozen_base.sha256 build/freeze_fault/signoff/
+	python3 scripts/check_freeze.py --root build/freeze_fault
+	echo "# changed" >> build/freeze_fault/flow/pdn.tcl
+	! python3 scripts/check_freeze.py --root build/freeze_fault
 
 check-utilization: $(FLOW)/2_floorplan.odb $(FINAL).odb
 	$(OPENROAD_PYTHON) scripts/utilization.py floorplan $(FLOW)/2_floorplan.odb
