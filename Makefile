@@ -134,9 +134,20 @@ raised: $(FINAL).odb $(FINAL).spef scripts/raised_clock.tcl constraints/func_877
 	@mkdir -p build/raised
 	ODB=$(FINAL).odb SPEF=$(FINAL).spef OUT=build/raised/final_877.txt $(OPENROAD) scripts/raised_clock.tcl
 
-# the whole design from RTL to GDS, then the sign-off command and the own checks
-# The own checks run even when the sign-off command fails, and make signoff fails if either does.
+# Both revisions from RTL to GDS, both sign-off configurations at their release bars, and every own check of each.
+# The base's sign-off runs while the ECO rounds are built and streamed from the base's routed database, and the
+# ECO's sign-off then runs beside it (each peaks at about 22 GB and takes about 45 minutes). The own checks and
+# both revisions' views follow, and run even when a sign-off fails; make signoff fails if any of them does.
+SIGNOFF_JOBS := 7
 signoff: $(FINAL).gds runs/fde_layout.png
-	signoff run signoff/fde.toml -j 8; echo $$? > $(FLOW)/signoff.status
-	$(MAKE) -k own-checks; echo $$? > $(FLOW)/own_checks.status
-	test "$$(cat $(FLOW)/signoff.status) $$(cat $(FLOW)/own_checks.status)" = "0 0"
+	@mkdir -p $(ECO)
+	rm -f $(FLOW)/signoff.status $(ECO)/signoff.status build/own_checks.status
+	{ signoff run signoff/fde.toml --release -j $(SIGNOFF_JOBS) > $(FLOW)/signoff.out 2>&1; \
+		echo $$? > $(FLOW)/signoff.status; } & \
+	{ $(MAKE) eco-rounds eco-gds && signoff run signoff/fde_eco.toml --release -j $(SIGNOFF_JOBS) \
+		> $(ECO)/signoff.out 2>&1; echo $$? > $(ECO)/signoff.status; }; \
+	wait
+	tail -n 30 $(FLOW)/signoff.out
+	-tail -n 30 $(ECO)/signoff.out
+	$(MAKE) -k -j 4 own-checks eco-checks check-views; echo $$? > build/own_checks.status
+	test "$$(cat $(FLOW)/signoff.status) $$(cat $(ECO)/signoff.status) $$(cat build/own_checks.status)" = "0 0 0"

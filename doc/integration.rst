@@ -9,7 +9,7 @@ and power grid: revision A, the base at 1.10 GHz, and revision B, which
 reaches 1.14 GHz by a timing ECO on revision A's routed database.
 
 Positions below are in um from the block's lower left corner, in orientation
-R0, and are taken from the database of run 17.
+R0, and are taken from the frozen base's database (run 20).
 
 Outline and pins
 ----------------
@@ -151,7 +151,7 @@ own drop up to the straps must stay within what the block leaves.
    :header-rows: 1
 
    * - Rail
-     - Block (sign-off, run 17)
+     - Block (sign-off, run 20)
      - Left to the top level
    * - VDD
      - 1.92% (13.5 mV)
@@ -160,13 +160,13 @@ own drop up to the straps must stay within what the block leaves.
      - 1.85%
      - 1.15%
 
-Sign-off took these figures at the workload's 191.8 mW, with the worst point
-at ``u_ifft.u_dl1``, on the grid of run 16, which run 17 keeps. The current
-grid, whose M5 straps reach the rows next to the memories, reads 2.80% (VDD)
-and 2.98% (VSS) in the project's early estimate at global route, which uses
-the specification's memory power and a default activity (run 17). The
-figures above will be taken again from the sign-off of the rebuild. The
-block contains no decap cells, and dynamic drop has not been analysed.
+Sign-off of revision A took these figures at the workload's 191.8 mW, with
+the worst point at ``u_ifft.u_dl1``. The project's early estimate at global
+route, which uses the specification's memory power and a default activity,
+reads 2.80% (VDD) and 2.98% (VSS) on the same grid (run 20). Revision B's
+SLVT cells leak more: its sign-off reads 1.97% (VDD) and 1.89% (VSS) at the workload's 196.2 mW (run 21), so the top
+level should budget for revision B's figure. The block contains no decap
+cells, and dynamic drop has not been analysed.
 
 Clocks and port timing
 ----------------------
@@ -196,9 +196,10 @@ path between them is bounded there by one ``clk_core`` period with no hold
 check. Timing assumes 5% on-chip variation on cells and nets, and 10% on the
 memories, which have a typical view only.
 
-The flow's clock report on the database of run 17 gives the insertion delay
-below, as late arrival with its 5% derate. The port registers are those on
-paths with a port budget.
+The flow's clock report on the frozen base's database (run 20) gives the
+insertion delay below, as late arrival with its 5% derate. The port
+registers are those on paths with a port budget. Revision B changes no
+clock cell or clock net, so its tree is the same.
 
 .. list-table::
    :header-rows: 1
@@ -214,41 +215,41 @@ paths with a port budget.
    * - ``clk_core``
      - slow
      - 20,275
-     - 416.0 to 528.7
-     - 446.1
+     - 415.8 to 527.1
+     - 445.4
      - 91
-     - 440.3
-     - 13.4
+     - 439.5
+     - 12.9
    * - ``clk_core``
      - fast
      - 20,275
-     - 264.5 to 338.3
-     - 285.5
+     - 264.3 to 337.1
+     - 284.8
      - 91
-     - 283.5
-     - 8.3
+     - 282.9
+     - 8.6
    * - ``clk_reg``
      - slow
      - 350
-     - 109.3 to 113.4
-     - 111.6
-     - 80
+     - 109.6 to 113.8
      - 111.8
+     - 80
+     - 112.2
      - 1.6
    * - ``clk_reg``
      - fast
      - 350
-     - 63.3 to 67.1
+     - 63.4 to 67.3
      - 65.2
      - 80
-     - 65.5
+     - 65.8
      - 1.6
 
-Sign-off of run 17 reads a ``clk_core`` latency of 412.6 ps at the slow
-corner and a skew of 104.8 ps, and finds the port registers within 18.5 ps
+Sign-off of run 20 reads a ``clk_core`` latency of 411.9 ps at the slow
+corner and a skew of 103.6 ps, and finds the port registers within 18.0 ps
 of their mean arrival, against a limit of 30 ps. The worst clock-pin slew is
-57.2 ps at the slow corner by the project's own check of every tree pin and
-46.0 ps at the typical corner in sign-off, against a limit of 60 ps. In the
+52.8 ps at the slow corner by the project's own check of every tree pin and
+45.2 ps at the typical corner in sign-off, against a limit of 60 ps. In the
 top level's tree, each instance's ``clk_core`` pin is a sink whose port
 registers follow it by their mean arrival above, and the Liberty view of each
 corner carries the block's clock tree path for it.
@@ -422,7 +423,7 @@ Scan
 ----
 
 The block has full scan in 16 chains. Every flip-flop is on a chain except
-the four stages of the two reset synchronizers (run 17). The chains shift
+the four stages of the two reset synchronizers (run 20). The chains shift
 with ``scan_en`` and ``scan_mode`` high, at up to 100 MHz on both clocks. In
 shift mode the reset synchronizers are bypassed and the reset ports drive
 their flip-flops directly. The kit's scan flip-flop has an inverted output
@@ -452,8 +453,8 @@ only, so a chain of odd length inverts.
      - 348
      - no
 
-The lengths are those of run 17's netlist, where the project's shift
-simulation passed data through all 16 chains. Only the ``func`` and
+The lengths are those of run 20's netlist, where the project's shift
+simulation passed data through all 16 chains, as it did on run 21's. Only the ``func`` and
 ``shift`` modes are timed, so capture (``scan_en`` low with ``scan_mode``
 high) is not signed off, and no test patterns are delivered.
 
@@ -493,9 +494,11 @@ Revisions
 Revision A
 ~~~~~~~~~~
 
-Revision A is the base at 1.10 GHz. Its database is that of run 17, which
-signed off with SIGNOFF PASS, 29 checks passed, and its views are written
-from it.
+Revision A is the base at 1.10 GHz, built by ``make`` from a clean checkout
+of commit fa296c8 (run 20), which signed off with SIGNOFF PASS, 29 checks
+passed, and every own check passed. Its routed database and netlist are
+frozen: they are the start of revision B, and its views are written from
+them.
 
 .. list-table::
    :header-rows: 1
@@ -503,36 +506,36 @@ from it.
    * - Figure
      - Value
      - Run
-   * - Setup slack in ``func``
-     - +10.9 ps slow, +250.2 ps typical, +298.0 ps fast, TNS 0
-     - run 17
+   * - Setup slack in ``func`` (909 ps)
+     - +0.4 ps slow, +249.1 ps typical, +296.0 ps fast, TNS 0
+     - run 20
    * - Hold slack in ``func`` and ``shift``
-     - +12.9 ps slow, +9.4 ps typical, +6.9 ps fast
-     - run 17
+     - +14.4 ps slow, +8.7 ps typical, +6.7 ps fast
+     - run 20
    * - Cells, without taps and fill
-     - 145,895, of which 773 (0.5%) SLVT
-     - run 17
+     - 145,835, of which 767 (0.5%) SLVT
+     - run 20
    * - Utilization
      - 57.6% routed, 58.0% with taps
-     - run 17
+     - run 20
+   * - Static drop
+     - 1.92% (VDD), 1.85% (VSS)
+     - run 20
    * - Throughput
      - 1 sample per cycle
-     - run 17
-   * - Latency at P = 2, 3, 4
+     - run 20
+   * - Latency at P = 2, 3, 4 (bench clock 909 ps)
      - 2,185, 2,697 and 3,209 cycles, constant
-     - run 17
+     - run 20
    * - Routing, DRC and LVS
      - No rule marker, short or open
-     - run 17
+     - run 20
 
 Its known limits:
 
-- Run 17 keeps the power grid of run 16. The flow files have since changed
-  only in the memories' M5 straps and in the post-route route, and their
-  full rebuild from a clean checkout (``make signoff``), after which the
-  netlist is frozen, has not run. The rebuild's views will replace those of
-  run 17, with the outline, pins and M8 and M9 straps made by the same
-  scripts.
+- Its setup margin at the slow corner is only +0.4 ps; the block meets
+  1.10 GHz with 27.3 ps of uncertainty (3% of the period plus 1 ps) and no
+  more.
 - Sign-off finds no antenna rules in the kit, so antennas are not checked.
 - Flat timing with the top level, dynamic drop and timing in capture mode
   have not been run.
@@ -549,10 +552,41 @@ and move cells, and it touches at most 4% of the instances over all its
 rounds. Each round is a script in ``eco/`` on the routed database, proved
 equivalent to the frozen netlist and signed off at 1.14 GHz with its own
 configuration (``signoff/fde_eco.toml``), which checks that the logic,
-ports, pins, outline and the M8, V8 and M9 layers are unchanged. Its port
-budgets follow the period as given under Clocks and port timing.
+ports, pins, outline, clock tree and the M8, V8 and M9 layers are
+unchanged. Its port budgets follow the period as given under Clocks and
+port timing.
 
-No round has been signed off yet. The rounds and their sign-off are recorded
-in ``runs/``.
+Round 1 swaps 140 cells from LVT to SLVT on the failing paths and moves no
+cell, so no wire changed (run 21).
 
-.. revision B figures: from the ECO sign-off run
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+     - Run
+   * - Sign-off
+     - SIGNOFF PASS, 29 checks passed (``record`` not applicable in the run that wrote the figures); every own check passed
+     - run 21
+   * - Setup slack in ``func`` (877 ps)
+     - setup +5.0 ps (slow), +229.9 ps (typical), +276.8 ps (fast), TNS 0 in ``func`` at 877 ps; ``shift`` +4,479.4 ps
+     - run 21
+   * - Hold slack in ``func`` and ``shift``
+     - +14.4 ps (slow), +8.7 ps (typical), +6.7 ps (fast), in ``func`` and ``shift``
+     - run 21
+   * - Instances touched
+     - 140 of 145,853 (0.10%), all Vt swaps
+     - run 21
+   * - SLVT cells
+     - 907 of 145,835 (0.6%)
+     - run 21
+   * - Static drop
+     - 1.97% (VDD) and 1.89% (VSS) at the workload's 196.2 mW
+     - run 21
+   * - Latency at P = 2, 3, 4 (bench clock 877 ps)
+     - 2,185 / 2,697 / 3,209 cycles at P = 2 / 3 / 4, spread 0, bench clock 877 ps, on the RTL and the round's netlist
+     - run 21
+
+Its known limits: those of revision A, and its setup margin at the slow
+corner is +5.0 ps at 877 ps. The release build of both revisions from a
+clean checkout has not run yet.

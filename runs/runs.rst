@@ -208,3 +208,21 @@ stage.
      - 0 (sign-off)
      - 20,820
      - 19-eco-round1.rst
+   * - Rebuild from a clean checkout of commit fa296c8 by ``make signoff`` in 5 h 13 min: SIGNOFF PASS, every own check passed; the frozen base
+     - full flow, post-route route (five passes), sign-off on extracted parasitics
+     - +0.4
+     - 0.0
+     - +6.7
+     - 0
+     - 0 (sign-off)
+     - 20,820
+     - 20-clean-rebuild.rst
+   * - Timing ECO round 1 at 877 ps on the frozen base: 140 Vt swaps, no reroute; SIGNOFF PASS with the ECO configuration, figures recorded
+     - ECO round, sign-off on extracted parasitics
+     - +5.0
+     - 0.0
+     - +6.7
+     - 0
+     - 0 (sign-off)
+     - 20,820
+     - 21-eco-round1.rst

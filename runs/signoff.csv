@@ -16,3 +16,20 @@ fde,setup_slack_ns,0.010934
 fde,synth_cells,136934
 fde,timed_endpoints,84944
 fde,wire_length_um,675939
+fde-eco,bench_latency_cycles,3209
+fde-eco,bench_latency_spread_cycles,0
+fde-eco,bench_samples_per_cycle,1
+fde-eco,cell_area_um2,20819.9
+fde-eco,core_area_um2,50424.2
+fde-eco,die_area_um2,53538.5
+fde-eco,die_aspect,2.5
+fde-eco,excepted_endpoints,2934
+fde-eco,exceptions,10
+fde-eco,hold_slack_ns,0.006684
+fde-eco,max_delays_ns,10.877
+fde-eco,period_ns,0.877
+fde-eco,power_mw,196.225
+fde-eco,setup_slack_ns,0.005014
+fde-eco,synth_cells,145835
+fde-eco,timed_endpoints,84944
+fde-eco,wire_length_um,675154

@@ -11,104 +11,130 @@ revision by timing ECO.
 
 <img src="runs/fde_layout.png" alt="routed layout, cells coloured by unit, worst setup path" width="640">
 
-## Targets and results
+## Revisions
+
+Two revisions share one outline, pin placement, power grid and register
+map. Revision A is the base at 1.10 GHz, built by the stages in `flow/`.
+Revision B reaches 1.14 GHz by a timing ECO (`eco/`) on revision A's routed
+database. Figures name their run; run 20 is `make signoff` from a clean
+checkout of commit fa296c8, run 21 is ECO round 1 on run 20's database with
+the ECO configuration of the same commit. Their records are
+runs/20-clean-rebuild.rst and runs/21-eco-round1.rst, and earlier runs are
+listed in runs/runs.rst. This README's figures were written in the commit
+that added those records.
+
+### Revision A: base, 1.10 GHz (signed off, frozen)
 
 | Target | Specification | Result | Run |
 | --- | --- | --- | --- |
-| Core clock | 1.10 GHz (909 ps), slow corner, 5% OCV | Sign-off after the post-route repair: setup +10.9 ps (slow), +250.2 ps (typical), +298.0 ps (fast), TNS 0 in `func`; `shift` +4,557 ps | runs/17-post-route-check.rst |
-| Hold | 8 ps uncertainty | Sign-off after the post-route repair: +12.9 ps (slow), +9.4 ps (typical), +6.9 ps (fast), in `func` and `shift` | runs/17-post-route-check.rst |
-| Raised clock | 1.14 GHz (877 ps) by ECO | In development, not signed off: on run 18's database (90 endpoints failing, WNS -31.5 ps at 877 ps) round 1 closes setup with 140 Vt swaps (0.10% of instances, 0.6% SLVT, no reroute): setup +5.0 ps slow, hold +6.7 ps fast; its sign-off fails only `record` | runs/18-clean-rebuild.rst, runs/19-eco-round1.rst |
-| Throughput | 1 sample per cycle | 1.0000 (bench run `workload`) | sign-off bench |
-| Latency | constant, at most 3,232 cycles | 2,185 / 2,697 / 3,209 cycles at P = 2 / 3 / 4, spread 0 | sign-off bench |
-| Function | every output against the model | 12 bench runs bit for bit, on the RTL and on the routed netlist (run 16) | sign-off bench and gatesim |
-| Coverage | 90% of lines and branches | 99.7% of lines, 99.3% of branches | sign-off coverage |
-| Mutants | 85% of 30, 70% of 20 in control | 28 of 30, 14 of 20 (run 16) | sign-off mutants |
-| Size | about 50,000 cells (limit 150,000 after synthesis) | 136,934 after synthesis at W = 12; 145,895 routed after the post-route repair, without taps and fill | runs/17-post-route-check.rst |
-| Outline | 2.5:1, 52% at the floorplan | core 355.05 x 142.02 um (50,424 um2), die 365.85 x 146.34 um (53,538 um2), 52.0%; pinned | runs/09-pin-access.rst |
-| Utilization | | 51.9% at the floorplan, 57.6% routed (58.0% with taps) | runs/17-post-route-check.rst |
-| SLVT share | at most 32% of cells | 0.5% routed (773 of 145,895 cells) | runs/17-post-route-check.rst |
-| Clock-pin slew | at most 60 ps at the slow corner | 57.2 ps worst at the slow corner (own check, every tree pin), 46.0 ps at typical (sign-off, clock pins) | runs/17-post-route-check.rst |
-| Port register skew | within 30 ps of the mean | 18.5 ps in sign-off (slow, `shift`), 12.1 ps in `func` (slow) | runs/17-post-route-check.rst |
-| Macro clock lead | at least 60 ps at the fast corner | 64.1 to 87.7 ps (extracted) | runs/14-eco.rst |
-| Static IR drop | 3% per rail | 1.92% (VDD) and 1.85% (VSS) at the workload's 191.8 mW, worst at `u_ifft.u_dl1` (run 16's grid) | runs/17-post-route-check.rst |
-| Routing | no overflow, no DRC | Global route without overflow; the post-route route rerouted 683 nets in three passes, its own check clean; sign-off routing, DRC and LVS pass | runs/17-post-route-check.rst |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed (`lock` compared separately, passed), every own check passed | run 20 |
+| Core clock | 1.10 GHz (909 ps), slow corner, 5% OCV | setup +0.4 ps (slow), +249.1 ps (typical), +296.0 ps (fast), TNS 0 in `func`; `shift` +4,479.4 ps | run 20 |
+| Hold | 8 ps uncertainty, 5 ps beyond it at the fast corner | +14.4 ps (slow), +8.7 ps (typical), +6.7 ps (fast), in `func` and `shift` | run 20 |
+| Throughput | 1 sample per cycle | 1.0000 (bench run `workload`) | run 20 |
+| Latency | constant, at most 3,232 cycles | 2,185 / 2,697 / 3,209 cycles at P = 2 / 3 / 4, spread 0, bench clock 909 ps, on the RTL and the routed netlist | run 20 |
+| Function | every output against the model | 12 bench runs bit for bit, on the RTL and on the routed netlist | run 20 |
+| Coverage | 90% of lines and branches | 99.7% of lines, 99.3% of branches | run 20 |
+| Mutants | 85% of 30, 70% of 20 in control | 28 of 30, 14 of 20 | run 20 |
+| Size | about 50,000 cells (limit 150,000 after synthesis) | 136,934 after synthesis at W = 12; 145,835 routed, without taps and fill | run 20 |
+| Outline | 2.5:1, 52% at the floorplan | core 355.05 x 142.02 um (50,424 um2), die 365.85 x 146.34 um (53,538 um2); pinned | run 20 |
+| Utilization | | 51.9% at the floorplan, 57.6% routed (58.0% with taps) | run 20 |
+| SLVT share | at most 32% of cells | 0.5% (767 of 145,835 cells) | run 20 |
+| Clocks | clock-pin slew at most 60 ps; port registers within 30 ps of their mean | latency 411.9 ps, skew 103.6 ps, port skew 18.0 ps (slow, `shift`), clock-pin slew 45.2 ps (typical, sign-off), 52.8 ps worst at the slow corner (own check, every tree pin) | run 20 |
+| Macro clock lead | at least 60 ps at the fast corner | 63.7 to 90.8 ps (extracted) | run 20 |
+| Static IR drop | 3% per rail | 1.92% (VDD) and 1.85% (VSS) at the workload's 191.8 mW, worst at `u_ifft.u_dl1`; early estimate 2.80% / 2.98% | run 20 |
+| Routing | no overflow, no DRC | global route without overflow; detailed route clean; the post-route route rerouted 497 nets in five passes; sign-off routing, DRC and LVS pass | run 20 |
+| Rebuild | `make signoff` from a clean checkout | 5 h 13 min wall time, peak 46.7 GB (detailed route); every database up to the post-route edits bit for bit that of run 18 | run 20 |
 
-The routed figures of run 14 come from the design built by the flow files of
-commit 29233d0 (run 13's routed database of commit 1aedb6e, then the timing
-ECO), and its sign-off runs from the configuration of commit c222215. Those
-of run 13 come from commit 1aedb6e, those of run 11 from commit 297c143,
-and the placement, clock-tree and global-route figures of runs 04 to 08 from
-commits 8091c33 and 9f426b1.
+### Revision B: timing ECO, 1.14 GHz (round 1 signed off; release run open)
 
-Run 16's figures come from the flow files of commit 4bf8443 and the sign-off
-configuration of commit c222215. Run 17's come from run 16's routed base and
-post-route edits, routed again by the post-route route of commits bf862c7
-and 78f315e (run 17's record says which pass ran with which), and the same
-sign-off configuration; its early drop estimate from a clean build of commit
-1778bc8 up to global route. Run 18's come from the flow files of commit
-55d2e8e up to the post-route route's second pass, then passes 3 and 4 by the
-post-route route of commit 953f498, and the sign-off configuration of commit
-55d2e8e. Run 19's come from round 1, its stream and the ECO configuration of
-commit 32875f1, on run 18's database. Figures that depend on the memories rest on the kit's
-abstract, typical-only SRAM models and are estimates.
+| Target | Specification | Result | Run |
+| --- | --- | --- | --- |
+| Sign-off | SIGNOFF PASS with `signoff/fde_eco.toml` | SIGNOFF PASS, 29 checks passed (`record` not applicable in the run that wrote the figures); every own check passed | run 21 |
+| Core clock | 1.14 GHz (877 ps), 27.3 ps setup uncertainty, port budgets 40% / 45% | setup +5.0 ps (slow), +229.9 ps (typical), +276.8 ps (fast), TNS 0 in `func` at 877 ps; `shift` +4,479.4 ps | run 21 |
+| Hold | 5 ps beyond 8 ps at the fast corner | +14.4 ps (slow), +8.7 ps (typical), +6.7 ps (fast), in `func` and `shift` | run 21 |
+| Latency | constant, at most 3,232 cycles | 2,185 / 2,697 / 3,209 cycles at P = 2 / 3 / 4, spread 0, bench clock 877 ps, on the RTL and the round's netlist | run 21 |
+| Instances touched | at most 4% of the frozen netlist's instances | 140 (0.10% of 145,853): 140 Vt swaps, none added, removed or moved; no net rerouted | run 21 |
+| SLVT share | at most 32% of cells | 0.6% (907 of 145,835) | run 21 |
+| Frozen | logic, ports, pins, outline, clock tree, M8/V8/M9 as the base; macros and grid held | sign-off `frozen` and `equiv` pass; own held check passes (18 macros, 288,114 grid shapes) | run 21 |
+| Static IR drop | 3% per rail | 1.97% (VDD) and 1.89% (VSS) at the workload's 196.2 mW | run 21 |
+| Hand-off views | both revisions, Liberty within a stated tolerance of flat timing | `make views` wrote both revisions' views and `check-views` passed: 506 Liberty arcs within 0.003 ps of flat timing at each corner (tolerance 2 ps); the check fails on an arc moved by 20 ps | run 21 |
+
+The release (`make signoff` building both revisions and running both
+sign-off configurations with `--release`, from a clean checkout at the start
+of a session of its own) has not run yet, so release 1.0 is not named.
 
 ## Status
 
-The signed-off design is still that of run 17: run 16's base (delay lines
-facing their own butterflies, flow files of commit 4bf8443) with its
-post-route edits routed again by the post-route route of commits bf862c7
-and 78f315e, signed off at 1.10 GHz with SIGNOFF PASS, 29 checks passed
-(sign-off configuration of commit c222215; runs/17-post-route-check.rst).
-It keeps run 16's power grid, so the current flow files do not build it
-exactly, and the netlist is not frozen yet.
+Revision A is signed off and its netlist is frozen. `make signoff` from a
+clean checkout of commit fa296c8 (run 20, runs/20-clean-rebuild.rst) ran
+without a stop in 5 h 13 min, gave SIGNOFF PASS with 29 checks passed, and
+every own check passed; `signoff/pending` is empty. That run was made in a
+folder outside the project's own, where `lock` is not applicable, and the
+lock check of the same commit passed in the project's folder.
 
-The first rebuild from a clean checkout (run 18, `make signoff` at commit
-55d2e8e; runs/18-clean-rebuild.rst) stopped after 3 h 31 min in the third
-pass of the post-route route. Its first two passes each ended with rule
-markers between clock nets that the router had moved and nets it had set
-aside, and taking up both nets of each marker spread the passes instead of
-closing them. Its third pass then stopped on a scan-enable pin without an
-access point (DRT-1231). The post-route route now takes up only the other net
-where a marker involves a moved net that no pass opened, and hands the nets of
-pins without access to the next pass. Run by hand on the attempt's saved
-database, it closed the stage in two more passes with no marker (5 and 6
-nets). Signed off by hand from there
-(configuration of commit 55d2e8e), the completed base passes with 29 checks:
-setup +0.5 ps at the slow corner, hold +6.7 ps at the fast corner, drop
-1.92% (VDD) and 1.85% (VSS) on the current power grid, 492 nets rerouted.
-The post-route stage's routes took about 10 ps of setup headroom, so at
-877 ps this base fails at 90 endpoints by up to 31.5 ps. Round 1 of the
-timing ECO closed them on this database with 140 Vt swaps and no reroute
-(run 19, runs/19-eco-round1.rst).
+**Netlist freeze.** The base's final routed database and netlist as `make`
+builds them from the RTL and flow files of commit fa296c8
+(`build/flow/7_eco.odb`, `build/flow/7_eco.v`, run 20) are the start of the
+1.14 GHz ECO. The RTL, the base's SDC (`constraints/fde.sdc`, `func.sdc`,
+`shift.sdc`), every file under `flow/` and the Makefile's stages stay as
+they are, so that `make` rebuilds that database exactly: two clean builds
+(runs 18 and 20) gave the same databases bit for bit up to the post-route
+edits. `signoff/frozen_base.sha256` lists those files' hashes, and the own
+check `make check-freeze` (also in `make ci`) fails on any change; it was
+seen to fail on a copy with one stage script changed
+(`make check-freeze-fault`).
 
-The RTL is frozen, and no report has called for a change. signoff/pending
-is empty. Open, in the order they will be taken:
+Revision B: ECO round 1 on the frozen base (run 21,
+runs/21-eco-round1.rst) signed off with SIGNOFF PASS, 29 checks passed,
+and every ECO own check and both revisions' views passed. 140 LVT-to-SLVT
+swaps close 877 ps with +5.0 ps of setup at the slow corner and keep hold at
++6.7 ps at the fast corner, touching 0.10% of the instances with no net
+rerouted. That run wrote this configuration's figures to `runs/signoff.csv`;
+the base's rows there still hold run 17's figures, against which run 20's
+sign-off passed `record` (within 2%).
+Release 1.0 is not named yet.
 
-- The full rebuild by `make signoff` from a clean checkout, now with the
-  changed post-route route (second attempt), its wall time, and the netlist
-  freeze that follows it.
-- Detailed routing peaks at 46.7 GB (run 18) and the post-route route's
-  first pass at 41.8 GB, above the 36 GB aimed at. The router's memory
-  follows the windows that hold any net it has loaded (runs/16-rebuild.rst,
-  runs/17-post-route-check.rst); thread count and allocator were ruled out.
-- The 1.14 GHz ECO on the frozen base, the hand-off views, the integration
-  notes and the release. Their scripts are in place and were run on the
-  databases of runs 17 and 18 (see Use), but nothing of the ECO is signed
-  off: its rounds start from the frozen base, which does not exist yet.
+Open, in the order they will be taken:
+
+- Release 1.0: `make signoff` now builds both revisions and runs both
+  sign-off configurations with `--release` and every own check of each;
+  it has not yet run from a clean checkout. It is to run at the start of a
+  session of its own, and release 1.0 is named only after it.
+- Routing memory: detailed route peaks at 46.7 GB and the post-route
+  route's first pass at 41.7 GB (run 20), above the 36 GB aimed at; the
+  machine needs 48 GB or swap. Thread count and allocator were ruled out
+  (runs/16-rebuild.rst).
+- Setup headroom of the base: +0.4 ps at the slow corner after the
+  post-route route, against the 10 ps aimed at; the raised clock's ECO
+  absorbs it (140 swaps, 0.10% of instances).
+- The post-route route converged in five of its six passes in run 20: each
+  check found markers between clock nets that the router moved as loaded
+  neighbours and nets it had set aside. The rebuild is exact at a fixed
+  thread count, so the release run repeats those passes, but a change
+  upstream of the route could need more.
 
 ## Own checks
 
-`make signoff` runs the sign-off command and then every own check, each as a
-target of its own (`make -k own-checks`), and fails if either does:
+`make signoff` runs both sign-off configurations and then every own check of
+both revisions, each as a target of its own (`make -k own-checks eco-checks
+check-views`), and fails if any of them does. Results of run 20 (base) and
+run 21 (ECO round 1):
 
-| Check | Target | Result on the design of run 17 (run 16's cells) |
+| Check | Target | Result |
 | --- | --- | --- |
-| No unknown control output after reset, four-state Icarus simulation | `check-xstate` | passes (6,000 cycles) |
-| Utilization at the floorplan and after routing | `check-utilization` | passes: 51.9% and 57.6% |
-| Vt mix, SLVT at most 32% of cells | `check-vt-mix` | passes: 0.5% (773 of 145,895 cells) |
-| Clock-pin slew at every tree pin, every corner and mode | `check-clock-slew` | passes: 0 pins over 60 ps in both modes, 57.2 ps worst at the slow corner |
-| Scan shift through all 16 chains on the final netlist | `check-scan-shift` | passes: 16 chains, longest 1,352 flops |
-| Early static drop with the specification's macro power | `ir-estimate` | passes on the power grid of commit 1778bc8 (clean build up to global route, run 17): 2.80% (VDD) and 2.98% (VSS) from default activity, worst at groups of XNOR2x2 cells; run 16's grid read 3.36% on VDD under the estimator's accumulator macros |
+| The base's inputs are those of the netlist freeze | `check-freeze` | passes: 76 entries of `signoff/frozen_base.sha256` (added after run 20; run in CI) |
+| No unknown control output after reset, four-state Icarus simulation | `check-xstate` | passes (6,000 cycles), run 20 |
+| Utilization at the floorplan and after routing | `check-utilization`, `eco-check-utilization` | passes: 51.9% and 57.6%, both revisions |
+| Vt mix, SLVT at most 32% of cells | `check-vt-mix`, `eco-check-vt-mix` | passes: 0.5% (767 of 145,835) in run 20, 0.6% (907) in run 21 |
+| Clock-pin slew at every tree pin, every corner and mode | `check-clock-slew`, `eco-check-clock-slew` (`func` at 877 ps) | passes: 0 pins over 60 ps, 52.8 ps worst at the slow corner, both revisions |
+| Scan shift through all 16 chains on the final netlist | `check-scan-shift`, `eco-check-scan-shift` | passes: 16 chains, longest 1,352 flops, both revisions |
+| Early static drop with the specification's macro power | `ir-estimate` | passes: 2.80% (VDD) and 2.98% (VSS) at global route, run 20 |
+| Macros and supply grid held, instances touched within 4% | `check-held` | passes: 18 macros and 288,114 grid shapes as in the base; 140 touched (0.10%), run 21 |
+| Hand-off views read back, Liberty port arcs against flat timing within 2 ps | `check-views` | passes for both revisions: 506 arcs within 0.003 ps at each corner, run 21 |
+
+`make check-freeze-fault`, `check-held-fault`, `check-views-shifted-base` and
+`check-views-shifted-eco` show those checks failing on a damaged copy
+(runs 20 and 21).
 
 `make ci` also runs the floorplan check on the globally placed database, and
 `make check-hold-ring` proves the hold ring's read index bound (see
@@ -186,8 +212,9 @@ because the bench may not reach inside the design.
 
 The test command, which CI runs, is `make ci`: the model's tests, the sign-off
 command's function checks (lock, design, bench, coverage, mutants), the hold
-ring proof, the flow through global placement, an early sign-off run on the
-placed database and the floorplan check. The stages are `make synth`,
+ring proof, the netlist freeze check (and its fault), the flow through
+global placement, an early sign-off run on the placed database and the
+floorplan check. The stages are `make synth`,
 `floorplan`, `pdn`, `global_place`, `place`, `scan`, `cts`, `clock_nets`
 (repair of slow tree nets after a first global route), `global_route`,
 `route` (detailed route, fill and the extracted timing report), `eco` (the
@@ -198,32 +225,35 @@ routes against every other net), `gds` and `picture`, each saving its database u
 the content of its inputs changes. Every stage appends its wall time and peak
 memory to `build/flow/stage_times.txt`. The sign-off command and the own
 checks read the post-route database (`build/flow/7_eco`).
-`make signoff` builds the whole design from RTL to GDS and runs the sign-off
-command and the project's own checks. At 8 threads the stages up to global
-route take about 55 minutes under 4 GB, detailed routing 72 minutes at a
-46.7 GB peak, and the post-route repair 1 to 1.5 hours at a 42 GB peak
-(edits 5 minutes; passes of 33, 17 and 15 minutes at 41.8, 24.3 and
-20.2 GB, each clean pass followed by a check of 8 to 10 minutes at 6.9 GB,
-run 18), so the machine needs 48 GB of memory or some swap.
+`make signoff` builds both revisions from RTL to GDS and signs them off:
+the base's stages, then its sign-off with `signoff/fde.toml --release` in the
+background while the ECO rounds (`make eco-rounds eco-gds`) are built from
+the base's routed database, then the ECO's sign-off with
+`signoff/fde_eco.toml --release` beside it, and finally the own checks of
+both revisions and their views. In run 20 (base only, the recipe of commit
+fa296c8) at 8 threads the stages up to global route took 53 minutes under
+4 GB, detailed routing 68 minutes at a 46.7 GB peak, the post-route stage
+1 h 54 min at a 41.7 GB peak, each sign-off run takes about 45 to 50
+minutes at about 22 GB (runs 20 and 21), so the machine needs 48 GB of
+memory and some swap while the two sign-off runs overlap. The recipe that
+builds and signs off both revisions has not yet run from a clean checkout.
+`make signoff-eco` signs off the ECO revision alone.
 
 `make raised` times the final database at the raised clock (877 ps) by path
 class (`scripts/raised_clock.tcl`).
 
-The timing ECO for 1.14 GHz starts from the base's final database
+The timing ECO for 1.14 GHz starts from the frozen base's final database
 (`build/flow/7_eco`) and writes each round under `build/eco/`:
 `make eco-rounds` runs the rounds (round 1, `eco/round1.tcl`, swaps the
 threshold voltage of cells on failing paths, ranked by the failing endpoints
-each swap repairs), `make signoff-eco` streams the last round, runs the sign-off
-command with `signoff/fde_eco.toml` and the ECO's own checks (`eco-checks`:
-macros and supply grid held, instances touched within 4%, Vt mix, clock-pin
-slew, scan shift, utilization) and checks both revisions' hand-off views.
+each swap repairs), `make eco-gds` streams the last round, and `eco-checks`
+runs the ECO's own checks (macros and supply grid held, instances touched
+within 4%, Vt mix, clock-pin slew, scan shift, utilization).
 `make views` writes the views of the base and of the ECO under
 `build/views/` (GDS, LEF abstract, Liberty at the slow, typical and fast
 corners, netlists with and without physical cells, SPEF per corner, SDC per
 mode), and `make check-views` reads them back and compares the Liberty's port
 arcs with flat timing of the routed database within 2 ps at each corner.
-`make check-held-fault` and `make check-views-shifted-base` show those two
-checks failing on a damaged copy.
 
 Tools needed: the `signoff` sign-off command, OpenROAD, Yosys (with
 `read_slang`), SymbiYosys, Verilator, Icarus Verilog, KLayout, GNU time, the
