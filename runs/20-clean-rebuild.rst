@@ -219,6 +219,60 @@ Own checks (``make -k own-checks``):
 * scan shift through all 16 chains (longest 1,352 flip-flops);
 * early drop estimate at global route: 2.80% (VDD), 2.98% (VSS).
 
+The raised clock on the frozen base
+-----------------------------------
+
+``make raised`` on the final database (run afterwards, in a clone holding
+this run's databases) times ``func`` at 877 ps with the specification's
+27.3 ps of uncertainty: 90 endpoints fail at the slow corner, WNS -31.6 ps,
+TNS -861.1 ps, and their worst paths pass through 1,144 instances (0.78% of
+145,853); the fast corner has none. Hold keeps +14.4 ps (slow) and +6.7 ps
+(fast).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class (slow corner)
+     - Endpoints
+     - WNS (ps)
+     - TNS (ps)
+     - Instances
+   * - ``u_est`` to ``u_wt``
+     - 36
+     - -19.5
+     - -312.2
+     - 437
+   * - within ``u_ifft``
+     - 18
+     - -31.6
+     - -271.6
+     - 176
+   * - within ``u_fft``
+     - 17
+     - -21.5
+     - -189.0
+     - 204
+   * - within ``u_wt``
+     - 7
+     - -8.5
+     - -26.9
+     - 120
+   * - within ``u_est``
+     - 5
+     - -11.4
+     - -34.1
+     - 88
+   * - within ``u_pe``
+     - 4
+     - -4.9
+     - -16.4
+     - 67
+   * - within ``u_eq``
+     - 3
+     - -8.2
+     - -10.9
+     - 52
+
 Netlist freeze
 --------------
 
