@@ -285,4 +285,12 @@ to its placement stage), all as at commit fa296c8, and ``make check-freeze``
 added; ``make check-freeze-fault`` shows it failing on a copy with one stage
 script changed.
 
+After the run, ``signoff run signoff/fde.toml --record -j 8`` on the same
+database, in a clone of the same commit inside the project's folder, gave
+SIGNOFF PASS with 29 checks (``lock`` passed; ``record`` not applicable in
+the run that writes the figures) in 46 min 58 s, and wrote the base's rows of
+``runs/signoff.csv`` (setup slack 0.000399 ns, hold 0.006684 ns, cell area
+20,819.9 um2, wire length 675,154 um, power 191.843 mW), which had held
+run 17's figures.
+
 Excerpts are in ``20-excerpts.txt``.

@@ -89,9 +89,11 @@ runs/21-eco-round1.rst) signed off with SIGNOFF PASS, 29 checks passed,
 and every ECO own check and both revisions' views passed. 140 LVT-to-SLVT
 swaps close 877 ps with +5.0 ps of setup at the slow corner and keep hold at
 +6.7 ps at the fast corner, touching 0.10% of the instances with no net
-rerouted. That run wrote this configuration's figures to `runs/signoff.csv`;
-the base's rows there still hold run 17's figures, against which run 20's
-sign-off passed `record` (within 2%).
+rerouted. That run wrote this configuration's figures to `runs/signoff.csv`.
+The base's rows there were written from run 20's database by a second
+sign-off run with `--record` (SIGNOFF PASS, 29 checks, `lock` compared;
+runs/20-clean-rebuild.rst); run 20 itself had passed `record` against
+run 17's figures.
 Release 1.0 is not named yet.
 
 Open, in the order they will be taken:
