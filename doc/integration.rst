@@ -491,6 +491,13 @@ typical-only models and is an estimate.
 Revisions
 ---------
 
+Both revisions are delivered as release 1.0, commit 4994ce8: ``make
+signoff`` from a clean checkout of it (run 22) rebuilt revision A and
+revision B to GDS, bit for bit as runs 20 and 21 built them, and both
+sign-off configurations gave SIGNOFF PASS with ``--release``; every own
+check and both revisions' views passed. The figures below name run 20 or
+run 21 and hold for release 1.0.
+
 Revision A
 ~~~~~~~~~~
 
@@ -566,8 +573,8 @@ cell, so no wire changed (run 21).
      - Value
      - Run
    * - Sign-off
-     - SIGNOFF PASS, 29 checks passed (``record`` not applicable in the run that wrote the figures); every own check passed
-     - run 21
+     - SIGNOFF PASS with ``--release``, 30 checks passed, compared with run 21's recorded figures; every own check passed
+     - run 22
    * - Setup slack in ``func`` (877 ps)
      - setup +5.0 ps (slow), +229.9 ps (typical), +276.8 ps (fast), TNS 0 in ``func`` at 877 ps; ``shift`` +4,479.4 ps
      - run 21
@@ -588,5 +595,4 @@ cell, so no wire changed (run 21).
      - run 21
 
 Its known limits: those of revision A, and its setup margin at the slow
-corner is +5.0 ps at 877 ps. The release build of both revisions from a
-clean checkout has not run yet.
+corner is +5.0 ps at 877 ps.

@@ -226,3 +226,12 @@ stage.
      - 0 (sign-off)
      - 20,820
      - 21-eco-round1.rst
+   * - Release 1.0: ``make signoff`` from a clean checkout of commit 4994ce8 builds both revisions in 6 h 41 min, bit for bit as runs 20 and 21; SIGNOFF PASS with ``--release`` for both configurations, every own check and both revisions' views passed
+     - full flow, post-route route, ECO round 1, both sign-off runs with ``--release``
+     - +0.4 (909 ps), +5.0 (877 ps)
+     - 0.0
+     - +6.7
+     - 0
+     - 0 (sign-off)
+     - 20,820
+     - 22-release.rst

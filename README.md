@@ -16,18 +16,23 @@ revision by timing ECO.
 Two revisions share one outline, pin placement, power grid and register
 map. Revision A is the base at 1.10 GHz, built by the stages in `flow/`.
 Revision B reaches 1.14 GHz by a timing ECO (`eco/`) on revision A's routed
-database. Figures name their run; run 20 is `make signoff` from a clean
-checkout of commit fa296c8, run 21 is ECO round 1 on run 20's database with
-the ECO configuration of the same commit. Their records are
-runs/20-clean-rebuild.rst and runs/21-eco-round1.rst, and earlier runs are
-listed in runs/runs.rst. This README's figures were written in the commit
-that added those records.
+database.
+
+**Release 1.0 is commit 4994ce8**, as `make signoff` built both revisions
+from a clean checkout of it in run 22 (runs/22-release.rst): SIGNOFF PASS
+with `--release` for both sign-off configurations, and every own check of
+both revisions and their views passed. Run 22 rebuilt the databases of
+runs 20 and 21 bit for bit, so the figures below, which name run 20 (the
+base's clean rebuild and netlist freeze, commit fa296c8) or run 21 (ECO
+round 1 on run 20's database), are those of release 1.0 too. Earlier runs
+are listed in runs/runs.rst. This README's figures were written in the
+commit that added run 22's record.
 
 ### Revision A: base, 1.10 GHz (signed off, frozen)
 
 | Target | Specification | Result | Run |
 | --- | --- | --- | --- |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed (`lock` compared separately, passed), every own check passed | run 20 |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS with `--release`, 30 checks passed, `lock` and `record` compared; every own check passed | run 22 |
 | Core clock | 1.10 GHz (909 ps), slow corner, 5% OCV | setup +0.4 ps (slow), +249.1 ps (typical), +296.0 ps (fast), TNS 0 in `func`; `shift` +4,479.4 ps | run 20 |
 | Hold | 8 ps uncertainty, 5 ps beyond it at the fast corner | +14.4 ps (slow), +8.7 ps (typical), +6.7 ps (fast), in `func` and `shift` | run 20 |
 | Throughput | 1 sample per cycle | 1.0000 (bench run `workload`) | run 20 |
@@ -43,13 +48,13 @@ that added those records.
 | Macro clock lead | at least 60 ps at the fast corner | 63.7 to 90.8 ps (extracted) | run 20 |
 | Static IR drop | 3% per rail | 1.92% (VDD) and 1.85% (VSS) at the workload's 191.8 mW, worst at `u_ifft.u_dl1`; early estimate 2.80% / 2.98% | run 20 |
 | Routing | no overflow, no DRC | global route without overflow; detailed route clean; the post-route route rerouted 497 nets in five passes; sign-off routing, DRC and LVS pass | run 20 |
-| Rebuild | `make signoff` from a clean checkout | 5 h 13 min wall time, peak 46.7 GB (detailed route); every database up to the post-route edits bit for bit that of run 18 | run 20 |
+| Rebuild | `make signoff` from a clean checkout | both revisions in 6 h 41 min 26 s wall time (run 22; the base alone 5 h 13 min in run 20), peak 46.0 GB (detailed route); every database bit for bit that of run 20 | runs 20, 22 |
 
-### Revision B: timing ECO, 1.14 GHz (round 1 signed off; release run open)
+### Revision B: timing ECO, 1.14 GHz (signed off)
 
 | Target | Specification | Result | Run |
 | --- | --- | --- | --- |
-| Sign-off | SIGNOFF PASS with `signoff/fde_eco.toml` | SIGNOFF PASS, 29 checks passed (`record` not applicable in the run that wrote the figures); every own check passed | run 21 |
+| Sign-off | SIGNOFF PASS with `signoff/fde_eco.toml` | SIGNOFF PASS with `--release`, 30 checks passed, `lock` and `record` compared; every own check passed | run 22 |
 | Core clock | 1.14 GHz (877 ps), 27.3 ps setup uncertainty, port budgets 40% / 45% | setup +5.0 ps (slow), +229.9 ps (typical), +276.8 ps (fast), TNS 0 in `func` at 877 ps; `shift` +4,479.4 ps | run 21 |
 | Hold | 5 ps beyond 8 ps at the fast corner | +14.4 ps (slow), +8.7 ps (typical), +6.7 ps (fast), in `func` and `shift` | run 21 |
 | Latency | constant, at most 3,232 cycles | 2,185 / 2,697 / 3,209 cycles at P = 2 / 3 / 4, spread 0, bench clock 877 ps, on the RTL and the round's netlist | run 21 |
@@ -59,68 +64,66 @@ that added those records.
 | Static IR drop | 3% per rail | 1.97% (VDD) and 1.89% (VSS) at the workload's 196.2 mW | run 21 |
 | Hand-off views | both revisions, Liberty within a stated tolerance of flat timing | `make views` wrote both revisions' views and `check-views` passed: 506 Liberty arcs within 0.003 ps of flat timing at each corner (tolerance 2 ps); the check fails on an arc moved by 20 ps | run 21 |
 
-The release (`make signoff` building both revisions and running both
-sign-off configurations with `--release`, from a clean checkout at the start
-of a session of its own) has not run yet, so release 1.0 is not named.
+Run 22 (release 1.0) rebuilt round 1 bit for bit from the rebuilt base, so
+run 21's figures above are release 1.0's.
 
 ## Status
 
-Revision A is signed off and its netlist is frozen. `make signoff` from a
-clean checkout of commit fa296c8 (run 20, runs/20-clean-rebuild.rst) ran
-without a stop in 5 h 13 min, gave SIGNOFF PASS with 29 checks passed, and
-every own check passed; `signoff/pending` is empty. That run was made in a
-folder outside the project's own, where `lock` is not applicable, and the
-lock check of the same commit passed in the project's folder.
+Release 1.0 is commit 4994ce8. `make signoff` from a clean checkout of it,
+in the project's folder (run 22, runs/22-release.rst), ran without a stop in
+6 h 41 min 26 s and gave, with `--release`:
+
+- revision A, `signoff/fde.toml`: SIGNOFF PASS, 30 checks passed;
+- revision B, `signoff/fde_eco.toml`: SIGNOFF PASS, 30 checks passed;
+
+and every own check of both revisions, both revisions' views and their
+check passed. `signoff/pending` is empty.
 
 **Netlist freeze.** The base's final routed database and netlist as `make`
 builds them from the RTL and flow files of commit fa296c8
 (`build/flow/7_eco.odb`, `build/flow/7_eco.v`, run 20) are the start of the
 1.14 GHz ECO. The RTL, the base's SDC (`constraints/fde.sdc`, `func.sdc`,
 `shift.sdc`), every file under `flow/` and the Makefile's stages stay as
-they are, so that `make` rebuilds that database exactly: two clean builds
-(runs 18 and 20) gave the same databases bit for bit up to the post-route
-edits. `signoff/frozen_base.sha256` lists those files' hashes, and the own
-check `make check-freeze` (also in `make ci`) fails on any change; it was
-seen to fail on a copy with one stage script changed
-(`make check-freeze-fault`).
+they are, so that `make` rebuilds that database exactly: three clean builds
+(runs 18, 20 and 22) gave the same databases bit for bit up to the
+post-route edits, and runs 20 and 22 to the end. `signoff/frozen_base.sha256`
+lists those files' hashes, and the own check `make check-freeze` (also in
+`make ci`) fails on any change; it was seen to fail on a copy with one stage
+script changed (`make check-freeze-fault`).
 
-Revision B: ECO round 1 on the frozen base (run 21,
-runs/21-eco-round1.rst) signed off with SIGNOFF PASS, 29 checks passed,
-and every ECO own check and both revisions' views passed. 140 LVT-to-SLVT
+Revision B is ECO round 1 on the frozen base (run 21,
+runs/21-eco-round1.rst, rebuilt bit for bit in run 22): 140 LVT-to-SLVT
 swaps close 877 ps with +5.0 ps of setup at the slow corner and keep hold at
 +6.7 ps at the fast corner, touching 0.10% of the instances with no net
-rerouted. That run wrote this configuration's figures to `runs/signoff.csv`.
-The base's rows there were written from run 20's database by a second
-sign-off run with `--record` (SIGNOFF PASS, 29 checks, `lock` compared;
-runs/20-clean-rebuild.rst); run 20 itself had passed `record` against
-run 17's figures.
-Release 1.0 is not named yet.
+rerouted. Run 21 wrote this configuration's figures to `runs/signoff.csv`;
+the base's rows there were written from run 20's database by a sign-off run
+with `--record` (runs/20-clean-rebuild.rst). Run 22's release sign-off runs
+compared both configurations with those rows.
 
-Open, in the order they will be taken:
+Open, with their reasons:
 
-- Release 1.0: `make signoff` now builds both revisions and runs both
-  sign-off configurations with `--release` and every own check of each;
-  it has not yet run from a clean checkout. It is to run at the start of a
-  session of its own, and release 1.0 is named only after it.
-- Routing memory: detailed route peaks at 46.7 GB and the post-route
-  route's first pass at 41.7 GB (run 20), above the 36 GB aimed at; the
-  machine needs 48 GB or swap. Thread count and allocator were ruled out
-  (runs/16-rebuild.rst).
+- Wall time of `make signoff`: 6 h 41 min 26 s in run 22, against the aim of about
+  five hours. The work was the same as in run 20, bit for bit, but the machine ran it more slowly: the base took 5 h 14 min to its stream and picture against about 4 h 07 min in run 20 (detailed route 30% and the post-route stage 36% longer), and the ECO round, the two sign-off runs, the own checks and the views after it 1 h 28 min. At run 20's speed the recipe would take about 5 h 35 min, still over the aim; starting the ECO round as soon as the base's post-route database is written, and the base's own checks beside the ECO's sign-off, could shorten it (not tried: the release is the recipe of commit 4994ce8 as it stands).
+- Routing memory: detailed route peaks at 46.0 GB and the post-route
+  route's first pass at 42.5 GB (run 22; 46.7 and 41.7 GB in run 20),
+  above the 36 GB aimed at; the machine needs 48 GB or swap. Thread count
+  and allocator were ruled out (runs/16-rebuild.rst).
 - Setup headroom of the base: +0.4 ps at the slow corner after the
   post-route route, against the 10 ps aimed at; the raised clock's ECO
   absorbs it (140 swaps, 0.10% of instances).
-- The post-route route converged in five of its six passes in run 20: each
-  check found markers between clock nets that the router moved as loaded
-  neighbours and nets it had set aside. The rebuild is exact at a fixed
-  thread count, so the release run repeats those passes, but a change
-  upstream of the route could need more.
+- The post-route route converged in five of its six passes (runs 20 and
+  22): each check found markers between clock nets that the router moved as
+  loaded neighbours and nets it had set aside. The rebuild is exact at a
+  fixed thread count, so every clean build repeats those passes, but a
+  change upstream of the route could need more.
 
 ## Own checks
 
 `make signoff` runs both sign-off configurations and then every own check of
 both revisions, each as a target of its own (`make -k own-checks eco-checks
 check-views`), and fails if any of them does. Results of run 20 (base) and
-run 21 (ECO round 1):
+run 21 (ECO round 1); run 22 (release 1.0) gave the same figures in every
+check:
 
 | Check | Target | Result |
 | --- | --- | --- |
@@ -232,13 +235,13 @@ the base's stages, then its sign-off with `signoff/fde.toml --release` in the
 background while the ECO rounds (`make eco-rounds eco-gds`) are built from
 the base's routed database, then the ECO's sign-off with
 `signoff/fde_eco.toml --release` beside it, and finally the own checks of
-both revisions and their views. In run 20 (base only, the recipe of commit
-fa296c8) at 8 threads the stages up to global route took 53 minutes under
-4 GB, detailed routing 68 minutes at a 46.7 GB peak, the post-route stage
-1 h 54 min at a 41.7 GB peak, each sign-off run takes about 45 to 50
-minutes at about 22 GB (runs 20 and 21), so the machine needs 48 GB of
-memory and some swap while the two sign-off runs overlap. The recipe that
-builds and signs off both revisions has not yet run from a clean checkout.
+both revisions and their views. In run 22 (release 1.0, commit 4994ce8)
+at 8 threads the stages up to global route took 55 min 49 s under 4 GB, detailed
+routing 88 min 17 s at a 46.0 GB peak, the post-route stage 2 h 35 min at a
+42.5 GB peak, and the two sign-off runs with the ECO round and then the
+own checks and views 1 h 28 min (base sign-off 48 min 55 s, ECO round 15 min 12 s beside it, ECO sign-off 52 min 50 s, own checks and views 19 min 41 s), so the machine needs 48 GB of
+memory and some swap while the two sign-off runs overlap. The same stages
+ran about a quarter faster in run 20 on the same machine (runs/22-release.rst).
 `make signoff-eco` signs off the ECO revision alone.
 
 `make raised` times the final database at the raised clock (877 ps) by path
