@@ -73,10 +73,15 @@ ci-flow: $(FLOW)/4_1_global.odb check-floorplan
 ci-function:
 	signoff run signoff/fde.toml -j 6 --only lock,design,bench,coverage,mutants --out build/signoff/ci
 
+# revision C's configuration and its bench at 833 ps
+.PHONY: ci-function-c
+ci-function-c:
+	signoff run signoff/fde_c.toml -j 4 --only lock,design,bench --out build/signoff/ci_c
+
 # The function checks and the flow share the machine, so they run side by side.
 ci:
 	python3 -m pytest -q model/tests
-	$(MAKE) -j 2 ci-function ci-flow check-hold-ring check-freeze check-freeze-fault
+	$(MAKE) -j 2 ci-function ci-function-c ci-flow check-hold-ring check-freeze check-freeze-fault
 
 # the hold ring's read index stays within its five entries for every pilot spacing the register file accepts
 check-hold-ring:
@@ -84,6 +89,7 @@ check-hold-ring:
 
 include flow/backend.mk
 include eco/eco.mk
+include eco/eco_c.mk
 include views/views.mk
 
 # own checks of what the sign-off command does not measure
@@ -134,20 +140,9 @@ raised: $(FINAL).odb $(FINAL).spef scripts/raised_clock.tcl constraints/func_877
 	@mkdir -p build/raised
 	ODB=$(FINAL).odb SPEF=$(FINAL).spef OUT=build/raised/final_877.txt $(OPENROAD) scripts/raised_clock.tcl
 
-# Both revisions from RTL to GDS, both sign-off configurations at their release bars, and every own check of each.
-# The base's sign-off runs while the ECO rounds are built and streamed from the base's routed database, and the
-# ECO's sign-off then runs beside it (each peaks at about 22 GB and takes about 45 minutes). The own checks and
-# both revisions' views follow, and run even when a sign-off fails; make signoff fails if any of them does.
-SIGNOFF_JOBS := 7
+# Revisions A, B and C from RTL to GDS, all three sign-off configurations at their release bars, and every own
+# check of each. A's sign-off runs while B's round is built, B's beside it and C's round beside both; C's sign-off
+# starts once A's or B's has ended, so that at most two overlap. The own checks and views follow
+# (scripts/release.sh), and make signoff fails if any of them does.
 signoff: $(FINAL).gds runs/fde_layout.png
-	@mkdir -p $(ECO)
-	rm -f $(FLOW)/signoff.status $(ECO)/signoff.status build/own_checks.status
-	{ signoff run signoff/fde.toml --release -j $(SIGNOFF_JOBS) > $(FLOW)/signoff.out 2>&1; \
-		echo $$? > $(FLOW)/signoff.status; } & \
-	{ $(MAKE) eco-rounds eco-gds && signoff run signoff/fde_eco.toml --release -j $(SIGNOFF_JOBS) \
-		> $(ECO)/signoff.out 2>&1; echo $$? > $(ECO)/signoff.status; }; \
-	wait
-	tail -n 30 $(FLOW)/signoff.out
-	-tail -n 30 $(ECO)/signoff.out
-	$(MAKE) -k -j 4 own-checks eco-checks check-views; echo $$? > build/own_checks.status
-	test "$$(cat $(FLOW)/signoff.status) $$(cat $(ECO)/signoff.status) $$(cat build/own_checks.status)" = "0 0 0"
+	MAKE="$(MAKE)" bash scripts/release.sh

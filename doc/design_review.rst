@@ -4,7 +4,7 @@ Design review
 The plan was reviewed against the requirements before design work started,
 by working concrete cases through it. Each fault that could be shown is listed
 with the fix that the plan and the specification now carry and with the test
-or run that covers it. A second reading of the plan added the last four rows.
+or run that covers it. A second reading of the plan added rows 14 to 17.
 
 Bench runs are named by their ``+test`` argument.
 
@@ -159,3 +159,73 @@ Bench runs are named by their ``+test`` argument.
        zero for bins without pilot energy.
      - Model test against a multipath channel, and every bench run with the
        reference loaded through the register port
+
+Review of the 1.20 GHz speed grade
+----------------------------------
+
+The plan for revision C (the 1.20 GHz speed grade by timing ECO on
+revision B) was reviewed in the same way, across ordinary operation, limits
+and mode changes, and the budgets. Five faults were shown and the plan was
+changed for each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 7 30 29
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - 18
+     - The release build of A and B took 6 h 41 min, C can start only from
+       B's database, and a sign-off run peaks at about 22 GB. Three sign-off
+       runs side by side need about 67 GB on a 48 GiB machine without swap,
+       and a route pass (42.5 GB) beside a sign-off run does not fit at all.
+     - high
+     - At most two sign-off runs at once and none beside a route pass
+       (``scripts/release.sh``). C's part of the release stays a Vt-only
+       round or close to it. The wall-time aim is about 7 hours on the
+       machine of run 22, and the release run takes a session of its own.
+     - Wall time and peak memory of the release run, with each sign-off
+       run's peak (``build/release/memory.txt``)
+   * - 19
+     - At 833 ps with 27.3 ps of uncertainty every endpoint loses 44 ps, so
+       B's worst endpoint moves from +5.0 ps to about -39 ps, on paths where
+       B's round already took the best swaps. A copied register adds a clock
+       sink and breaks the kept clock tree.
+     - medium
+     - B's database is timed at 833 ps by path class before any lever is
+       chosen, with the reach of Vt swaps on each class. Instances touched
+       count across B's and C's rounds. Gates and buffers may be copied,
+       registers never.
+     - The 833 ps picture (run 23) and each round's touched count
+       (``c-check-held``)
+   * - 20
+     - Hold read +5.0 ps at the fast corner before rerouting and +3.2 ps in
+       sign-off after it (run 14). A pin-moving change accepted at 5 ps can
+       sign off below 5 ps, and a round that times only ``func`` misses hold
+       in ``shift`` on rerouted neighbours and on registers' scan outputs.
+     - medium
+     - Swaps keep 6 ps and pin-moving changes 8 ps of hold at the fast
+       corner. Hold is timed in ``func`` and ``shift`` after each round, and
+       a change that leaves an endpoint below the target is backed out.
+     - Hold in both modes at the fast corner in each round's report and
+       sign-off
+   * - 21
+     - The post-route route closed 401 opened nets with about 92 moved
+       neighbours in five of its six passes, at 42.5 GB in pass 1. A change
+       set of 500 nets is beyond what has closed.
+     - low
+     - Pin-moving changes are kept to about 400 opened nets, and the moved
+       neighbours are counted apart.
+     - Each round's record of nets opened and moved
+   * - 22
+     - The integration notes give the top level B's 1.97% of the shared 3%
+       drop budget. C at about 2.1% leaves 0.9%, so a top level built to the
+       released notes reaches 3.13%.
+     - low
+     - The integration notes give C's measured drop and the top level's
+       allowance for it.
+     - Revision C's sign-off ``ir`` figure and the revision C section of the
+       integration notes

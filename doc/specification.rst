@@ -8,9 +8,9 @@ bin by a minimum mean square error (MMSE) weight, returns to the time domain
 with a 512-point IFFT, holds each block until the pilot phase estimates on both
 sides of it are known, removes the residual carrier phase and delivers 16-bit
 I/Q samples. It accepts and delivers one sample per `clk_core` cycle, so the
-1.10 GHz base clock carries 550 Mbaud at two samples per symbol and the
-1.14 GHz revision carries 570 Mbaud. The demodulator uses four instances, one
-per carrier.
+1.10 GHz base clock carries 550 Mbaud at two samples per symbol, the
+1.14 GHz revision 570 Mbaud and the 1.20 GHz speed grade 600 Mbaud. The
+demodulator uses four instances, one per carrier.
 
 The ports and registers are specified in the interface specification. This
 document fixes the processing, the fixed-point arithmetic, the latency, the
@@ -560,10 +560,10 @@ Clocks and modes
      - Shift mode
      - Uncertainty (hold, setup)
    * - `clk_core`
-     - 0.909 ns (0.877 ns after the ECO)
+     - 0.909 ns (revision A), 0.877 ns (revision B), 0.833 ns (revision C)
      - 10 ns
      - 8 ps, 3% of the period (27.3 ps at 909 ps, and kept at 27.3 ps at
-       877 ps, the least that the specification allows)
+       877 ps and 833 ps, the least that the specification allows)
    * - `clk_reg`
      - 10 ns
      - 10 ns
@@ -825,3 +825,20 @@ reaches the block's internal paths too. In run 14 the post-route repair read
 it, so the repair aims at 8 ps. SLVT is allowed in the base wherever LVT
 sizing and buffering can't close a path (0.5% of the cells in run 14), far
 below the 32% cap that the ECO's swaps count against.
+
+Revision C, the 1.20 GHz speed grade, is a timing ECO on revision B's
+routed database under the same rules, with at most 4% of the frozen
+netlist's instances touched by B's and C's rounds together (5,834 of
+145,853, of which B used 140). At 833 ps a register-to-register path keeps
+about 628 ps for logic and wire, 42 ps less than at 877 ps, and every
+endpoint loses 44 ps of slack, so B's worst endpoint (+5.0 ps) moves to
+about -39 ps. The port budgets become 333.2 ps (40%) on the inputs and
+374.9 ps (45%) on the outputs. Revision C's rounds repair setup to 5 ps
+beyond the uncertainty at the slow corner, as B's round did. A Vt swap is
+taken only while hold at the fast corner keeps 6 ps, and a change that
+moves pins only while it keeps 8 ps, because rerouting has cost up to 2 ps
+of hold. Hold is timed again in ``func`` and ``shift`` after each round,
+since a register's scan output is timed only in ``shift``, and a change
+that leaves an endpoint below the target is backed out. Registers keep
+their cells' footprints and are never copied, so the clock tree stays as
+built.

@@ -68,11 +68,13 @@ check-held-fault: $(FINAL).odb $(ECO_FINAL).odb
 eco-check-vt-mix: $(ECO_FINAL).odb
 	$(OPENROAD_PYTHON) scripts/vt_mix.py $(ECO_FINAL).odb
 
+# each revision's checks write to a folder of their own, since make signoff runs them side by side
 eco-check-clock-slew: $(ECO_FINAL).odb
-	status=0; for mode in func_877 shift; do MODE=$$mode ODB=$(ECO_FINAL).odb $(OPENROAD) scripts/clock_slew.tcl || status=1; done; exit $$status
+	status=0; for mode in func_877 shift; do MODE=$$mode ODB=$(ECO_FINAL).odb SLEW_OUT=$(ECO)/checks/clock_slew \
+		$(OPENROAD) scripts/clock_slew.tcl || status=1; done; exit $$status
 
 eco-check-scan-shift: $(ECO_FINAL).v
-	sh scripts/scan_shift_sim.sh $(CURDIR)/$(ECO_FINAL).v $(CURDIR)/$(FLOW)/scan_chains.txt
+	sh scripts/scan_shift_sim.sh $(CURDIR)/$(ECO_FINAL).v $(CURDIR)/$(FLOW)/scan_chains.txt $(CURDIR)/$(ECO)/checks/scan
 
 eco-check-utilization: $(ECO_FINAL).odb
 	$(OPENROAD_PYTHON) scripts/utilization.py routed $(ECO_FINAL).odb
@@ -80,5 +82,5 @@ eco-check-utilization: $(ECO_FINAL).odb
 # the ECO revision's sign-off configuration, its own checks and both revisions' views
 signoff-eco: $(ECO_FINAL).gds $(ECO_FINAL)_timing.rpt
 	signoff run signoff/fde_eco.toml -j 8; echo $$? > $(ECO)/signoff.status
-	$(MAKE) -k eco-checks check-views; echo $$? > $(ECO)/eco_checks.status
+	$(MAKE) -k eco-checks check-views-base check-views-eco; echo $$? > $(ECO)/eco_checks.status
 	test "$$(cat $(ECO)/signoff.status) $$(cat $(ECO)/eco_checks.status)" = "0 0"

@@ -4,7 +4,7 @@ set_thread_count 4
 set limit 60.0
 set mode $::env(MODE)
 set sdc_dir [expr {[info exists ::env(SDC_DIR)] ? $::env(SDC_DIR) : "constraints"}]
-set out build/scripts/clock_slew
+set out [expr {[info exists ::env(SLEW_OUT)] ? $::env(SLEW_OUT) : "build/scripts/clock_slew"}]
 file mkdir $out
 
 # corners

@@ -6,17 +6,26 @@ foreach var {ODB SPEF OUT} {
     }
 }
 set sdc [expr {[info exists ::env(SDC)] ? $::env(SDC) : "constraints/func_877.sdc"}]
-foreach file [list $::env(ODB) $::env(SPEF) $sdc] {
+foreach file [list $::env(ODB) $sdc] {
     if {![file exists $file]} {
         error "raised_clock: $file does not exist"
     }
+}
+if {$::env(SPEF) ne "estimate" && ![file exists $::env(SPEF)]} {
+    error "raised_clock: $::env(SPEF) does not exist"
 }
 source flow/corners.tcl
 read_db $::env(ODB)
 set ::clock_tree_built 1
 read_sdc $sdc
-foreach corner {slow fast} {
-    read_spef -corner $corner $::env(SPEF)
+# SPEF=estimate times a placed database with the kit's wire estimate
+if {$::env(SPEF) eq "estimate"} {
+    source $kit/setRC.tcl
+    estimate_parasitics -placement
+} else {
+    foreach corner {slow fast} {
+        read_spef -corner $corner $::env(SPEF)
+    }
 }
 
 proc unit_of {name} {
@@ -113,12 +122,24 @@ foreach corner {slow fast} {
     puts $out [format "failing setup endpoints %d, distinct instances on their worst paths %d (%.2f%% of %d)" \
         [llength $ends] [dict size $all_insts] [expr {100.0 * [dict size $all_insts] / $total_instances}] \
         $total_instances]
+    if {$corner eq "slow"} {
+        set slow_ends $ends
+        set slow_classes [lmap end $ends {path_class [get_property $end startpoint] [get_property $end endpoint]}]
+        set ranked [lsort -real -index 0 [lmap end $ends class $slow_classes {list [get_property $end slack] $class \
+            [get_full_name [get_property $end startpoint]] [get_full_name [get_property $end endpoint]]}]]
+        puts $out "five worst endpoints"
+        foreach entry [lrange $ranked 0 4] {
+            lassign $entry slack class start end
+            puts $out [format "  %7.1f ps  %-40s %s -> %s" $slack $class $start $end]
+        }
+    }
     puts $out [format "%-44s %9s %9s %11s %9s  %s" class endpoints "WNS ps" "TNS ps" instances "worst path"]
     foreach class [lsort [array names count]] {
         puts $out [format "%-44s %9d %9.1f %11.1f %9d  %s" $class $count($class) $wns($class) $tns($class) \
             [dict size $insts($class)] $worst($class)]
     }
 }
+
 puts $out "\n== worst setup paths, slow corner"
 close $out
 sta::redirect_string_begin
@@ -128,5 +149,92 @@ report_checks -path_delay min -corner fast -group_path_count 10 -endpoint_path_c
 set text [sta::redirect_string_end]
 set out [open $::env(OUT) a]
 puts $out $text
+
+# Reach of Vt swaps: every LVT cell on the failing paths at the slow corner goes to its SLVT twin, first the
+# logic alone and then the registers too, and each class is timed again. Only twins that the ECO may use are
+# taken. The swaps are made in this session only and never written back.
+set swappable {}
+foreach end $slow_ends {
+    foreach point [get_property $end points] {
+        set pin [get_property $point pin]
+        if {[get_property $pin is_port]} {
+            continue
+        }
+        set cell [get_cells -of_objects $pin]
+        set master [get_property $cell ref_name]
+        if {![regexp {^(.+)_ASAP7_75t_L$} $master -> base] || [string match fake* $master]} {
+            continue
+        }
+        if {[string match {*x1p*} $base] || [string match {*xp*} $base] || [string match DFFHQx4* $base]} {
+            continue
+        }
+        if {![llength [get_lib_cells -quiet */${base}_ASAP7_75t_SL]]} {
+            continue
+        }
+        set sequential [[[sta::sta_to_db_inst $cell] getMaster] isSequential]
+        dict set swappable [get_full_name $cell] [list ${base}_ASAP7_75t_SL $sequential]
+    }
+}
+
+proc class_slacks {ends classes} {
+    set result [dict create]
+    foreach end $ends class $classes {
+        set pin [get_property $end endpoint]
+        set path [lindex [find_timing_paths -path_delay max -corner slow -to $pin] 0]
+        dict lappend result $class [get_property $path slack]
+    }
+    return $result
+}
+
+proc swap_step {swappable sequential_too} {
+    set count 0
+    dict for {name entry} $swappable {
+        lassign $entry twin sequential
+        if {$sequential && !$sequential_too} {
+            continue
+        }
+        if {[get_property [get_cells $name] ref_name] ne $twin} {
+            replace_cell [get_cells $name] [lindex [get_lib_cells */$twin] 0]
+            incr count
+        }
+    }
+    return $count
+}
+
+set before [class_slacks $slow_ends $slow_classes]
+set logic_swaps [swap_step $swappable 0]
+set logic [class_slacks $slow_ends $slow_classes]
+set logic_hold [expr {1e12 * [sta::worst_slack_scene [sta::find_scene fast] min]}]
+set register_swaps [swap_step $swappable 1]
+set registers [class_slacks $slow_ends $slow_classes]
+set register_hold [expr {1e12 * [sta::worst_slack_scene [sta::find_scene fast] min]}]
+
+proc class_figures {slacks} {
+    set failing 0
+    set worst [lindex $slacks 0]
+    set total 0.0
+    foreach slack $slacks {
+        if {$slack < 0} {
+            incr failing
+            set total [expr {$total + $slack}]
+        }
+        set worst [expr {min($worst, $slack)}]
+    }
+    return [list $failing $worst $total]
+}
+
+puts $out [format "\n== reach of Vt swaps on the failing paths, slow corner: %d logic cells, then %d registers, to SLVT" \
+    $logic_swaps $register_swaps]
+puts $out [format "fast hold WNS after the logic swaps %.1f ps, after the register swaps too %.1f ps" \
+    $logic_hold $register_hold]
+puts $out [format "%-44s %9s | %26s | %26s" class "WNS ps" "logic SLVT: fail WNS TNS" "and registers: fail WNS TNS"]
+foreach class [lsort [dict keys $before]] {
+    lassign [class_figures [dict get $before $class]] - start_wns
+    lassign [class_figures [dict get $logic $class]] logic_failing logic_wns logic_tns
+    lassign [class_figures [dict get $registers $class]] register_failing register_wns register_tns
+    puts $out [format "%-44s %9.1f | %6d %9.1f %9.1f | %6d %9.1f %9.1f" $class $start_wns \
+        $logic_failing $logic_wns $logic_tns $register_failing $register_wns $register_tns]
+}
+
 close $out
 puts "raised_clock: report in $::env(OUT)"

@@ -4,7 +4,7 @@ set -u
 root=$(cd "$(dirname "$0")/.." && pwd)
 netlist=${1:-$root/build/flow/7_eco.v}
 chains=${2:-$root/build/flow/scan_chains.txt}
-out=$root/build/scripts/scan
+out=${3:-$root/build/scripts/scan}
 mkdir -p "$out"
 
 fail() {

@@ -1,5 +1,5 @@
 VIEWS := build/views
-VIEW_REVISIONS := base eco
+VIEW_REVISIONS := base eco c
 VIEW_CORNERS := slow typical fast
 VIEW_MODES := func shift
 VIEW_SETUP := views/corners.tcl flow/kit.tcl
@@ -11,6 +11,9 @@ VIEWS_base_shift := constraints/shift.sdc
 VIEWS_eco := $(ECO_FINAL)
 VIEWS_eco_func := constraints/func_877.sdc
 VIEWS_eco_shift := constraints/shift.sdc
+VIEWS_c := $(ECO_C_FINAL)
+VIEWS_c_func := constraints/func_833.sdc
+VIEWS_c_shift := constraints/shift.sdc
 
 .PHONY: views check-views $(foreach revision,$(VIEW_REVISIONS),views-$(revision) check-views-$(revision) \
 	check-views-shifted-$(revision))

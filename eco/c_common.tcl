@@ -1,0 +1,187 @@
+# Revision C's rounds use the procedures of eco/common.tcl, which stays as revision B's round 1 read it, and add
+# Vt swaps of registers and the hold back-out in shift mode.
+
+proc db_master {pin} {
+    return [[sta::sta_to_db_inst [$pin instance]] getMaster]
+}
+
+proc swap_twin {master} {
+    if {![regexp {^(.+)_ASAP7_75t_L$} $master -> base]} {
+        return ""
+    }
+    set twin ${base}_ASAP7_75t_SL
+    if {![usable $twin] || ![llength [get_lib_cells -quiet */$twin]]} {
+        return ""
+    }
+    return $twin
+}
+
+# Registers on the failing paths go to SLVT, which shortens the launching register's clock to output and the
+# capturing register's setup. A register's gain is the setup slack won at its output pin for the endpoints it
+# launches and at its data pin for the endpoint it captures. The swap is taken only while hold at both pins stays
+# at the target at the fast corner. The ranking is that of ranked_repair, by endpoints repaired.
+proc register_swaps {hold_target passes report} {
+    set total 0
+    for {set pass 1} {$pass <= $passes} {incr pass} {
+        set paths [find_timing_paths -path_delay max -corner slow -group_path_count 1000000 \
+            -endpoint_path_count 1 -slack_max 0]
+        if {[llength $paths] == 0} {
+            break
+        }
+        set deficit [dict create]
+        # register instance -> list of {endpoint role pin}
+        set roles [dict create]
+        foreach path_end $paths {
+            set endpoint [get_full_name [$path_end pin]]
+            dict set deficit $endpoint [expr {-1e12 * [$path_end slack]}]
+            foreach pin [[$path_end path] pins] {
+                if {![$pin is_driver] || [$pin is_top_level_port]} {
+                    continue
+                }
+                set master [db_master $pin]
+                if {[$master isSequential] && ![$master isBlock]} {
+                    dict lappend roles [get_full_name [$pin instance]] [list $endpoint launch [get_full_name $pin]]
+                    break
+                }
+            }
+            set end_pin [$path_end pin]
+            if {![$end_pin is_top_level_port]} {
+                set master [db_master $end_pin]
+                if {[$master isSequential] && ![$master isBlock]} {
+                    dict lappend roles [get_full_name [$end_pin instance]] [list $endpoint capture $endpoint]
+                }
+            }
+        }
+
+        set best [dict create]
+        dict for {name entries} $roles {
+            set master [get_property [get_cells $name] ref_name]
+            set twin [swap_twin $master]
+            if {$twin eq ""} {
+                continue
+            }
+            set pins [lsort -unique [lmap entry $entries {lindex $entry 2}]]
+            set before [dict create]
+            foreach pin_name $pins {
+                dict set before $pin_name [get_property [get_pins $pin_name] slack_max]
+            }
+            set outputs [get_pins -of_objects [get_cells $name] -filter "direction == output"]
+            set data [get_pins -quiet -of_objects [get_cells $name] -filter "direction == input"]
+            set drivers [input_drivers $name]
+            set driver_slacks [lmap driver $drivers {get_property $driver slack_max}]
+            set_master $name $twin
+            set gains [dict create]
+            foreach pin_name $pins {
+                dict set gains $pin_name [expr {[get_property [get_pins $pin_name] slack_max] - [dict get $before $pin_name]}]
+            }
+            set hold [tcl::mathfunc::min {*}[lmap pin [concat $outputs $data] {
+                set slack [get_property $pin slack_min]
+                expr {$slack eq "INF" || $slack eq "" ? 1e9 : $slack}
+            }]]
+            set loaded 0
+            foreach driver $drivers slack $driver_slacks {
+                if {[get_property $driver slack_max] < $slack - 0.05} {
+                    set loaded 1
+                }
+            }
+            set_master $name $master
+            if {$hold < $hold_target || $loaded} {
+                continue
+            }
+            set endpoint_gains {}
+            foreach entry $entries {
+                lassign $entry endpoint role pin_name
+                lappend endpoint_gains $endpoint [dict get $gains $pin_name]
+            }
+            dict set best $name [list $twin $endpoint_gains]
+        }
+
+        set taken 0
+        set repaired 0
+        while {[dict size $best] > 0} {
+            set top ""
+            set top_score {-1 -1}
+            dict for {name entry} $best {
+                lassign $entry twin endpoint_gains
+                set count 0
+                set recovered 0.0
+                foreach {endpoint gain} $endpoint_gains {
+                    set left [dict get $deficit $endpoint]
+                    if {$left <= 0 || $gain <= 0.05} {
+                        continue
+                    }
+                    if {$gain >= $left} {
+                        incr count
+                    }
+                    set recovered [expr {$recovered + min($gain, $left)}]
+                }
+                if {$recovered <= 0} {
+                    continue
+                }
+                if {$count > [lindex $top_score 0] || ($count == [lindex $top_score 0] && $recovered > [lindex $top_score 1])} {
+                    set top $name
+                    set top_score [list $count $recovered]
+                }
+            }
+            if {$top eq ""} {
+                break
+            }
+            lassign [dict get $best $top] twin endpoint_gains
+            dict unset best $top
+            set master [get_property [get_cells $top] ref_name]
+            set_master $top $twin
+            puts $report [format "register pass %d: %s %s -> %s, repairs %d, recovers %.1f ps" $pass $top $master $twin \
+                {*}$top_score]
+            foreach {endpoint gain} $endpoint_gains {
+                if {$gain > 0} {
+                    dict set deficit $endpoint [expr {[dict get $deficit $endpoint] - $gain}]
+                }
+            }
+            incr taken
+            incr repaired [lindex $top_score 0]
+        }
+        incr total $taken
+        puts $report [timing_summary "register pass $pass: [llength $paths] endpoints failing at its start, $taken swaps, $repaired repaired by estimate"]
+        flush $report
+        if {$taken == 0} {
+            break
+        }
+    }
+    return $total
+}
+
+# Hold in shift mode at the fast corner: every cell that this round changed on a path under the target goes back
+# to its start master, until no such path holds a changed cell. The shift SDC stays loaded afterwards.
+proc shift_backout {masters hold_target report} {
+    read_sdc constraints/shift.sdc
+    set reverted {}
+    for {set step 1} {$step <= 20} {incr step} {
+        set paths [find_timing_paths -path_delay min -corner fast -group_path_count 1000000 -endpoint_path_count 1 \
+            -slack_max $hold_target]
+        set back [dict create]
+        foreach path_end $paths {
+            foreach pin [[$path_end path] pins] {
+                if {[$pin is_top_level_port]} {
+                    continue
+                }
+                set name [get_full_name [$pin instance]]
+                if {[dict exists $masters $name] && [get_property [get_cells $name] ref_name] ne [dict get $masters $name]} {
+                    dict set back $name [dict get $masters $name]
+                }
+            }
+        }
+        if {[dict size $back] == 0} {
+            break
+        }
+        dict for {name master} $back {
+            puts $report "shift hold under $hold_target ps: $name back to $master"
+            set_master $name $master
+            lappend reverted $name
+        }
+    }
+    set hold [lmap path_end [find_timing_paths -path_delay min -corner fast -group_path_count 1] {$path_end slack}]
+    puts $report [format "shift: %d changes backed out, fast hold WNS %.1f ps" [llength $reverted] \
+        [expr {1e12 * [tcl::mathfunc::min {*}$hold]}]]
+    flush $report
+    return $reverted
+}
