@@ -6,7 +6,8 @@ with its 18 memories inside. The demodulator places four instances, one per
 wideband carrier, and each works alone with its own sample streams, register
 port and resets. Two revisions are delivered on one outline, pin placement
 and power grid: revision A, the base at 1.10 GHz, and revision B, which
-reaches 1.14 GHz by a timing ECO on revision A's routed database.
+reaches 1.14 GHz by a timing ECO on revision A's routed database. Revision
+C, a 1.20 GHz speed grade by timing ECO on revision B, is in development.
 
 Positions below are in um from the block's lower left corner, in orientation
 R0, and are taken from the frozen base's database (run 20).
@@ -181,7 +182,7 @@ Clocks and port timing
      - Uncertainty (hold, setup)
    * - ``clk_core``
      - south, middle
-     - 909 ps (revision A), 877 ps (revision B)
+     - 909 ps (revision A), 877 ps (revision B), 833 ps (revision C)
      - 10 ns
      - 8 ps, 27.3 ps in ``func`` and 300 ps in ``shift``
    * - ``clk_reg``
@@ -268,22 +269,26 @@ ports assume that data changes no earlier than the reference edge.
      - Delay outside the block
      - Revision A
      - Revision B
+     - Revision C
      - Shift mode
    * - ``in_valid``, ``in_i``, ``in_q``, ``in_block_start``, ``in_pilot``
      - ``clk_core``
      - input, 40% of the period
      - 364 ps
      - 351 ps
+     - 333 ps
      - 4.0 ns
    * - ``out_*``
      - ``clk_core``
      - output, 45% of the period
      - 409 ps
      - 395 ps
+     - 375 ps
      - 4.5 ns
    * - ``reg_req``, ``reg_write``, ``reg_addr``, ``reg_wdata``
      - ``clk_reg``
      - input
+     - 5 ns
      - 5 ns
      - 5 ns
      - 5 ns
@@ -293,17 +298,20 @@ ports assume that data changes no earlier than the reference edge.
      - 5 ns
      - 5 ns
      - 5 ns
+     - 5 ns
    * - ``scan_en``, ``scan_mode``, ``scan_in[14:0]``
      - ``clk_core``
      - input, 40% of the period
      - 364 ps
      - 351 ps
+     - 333 ps
      - 4.0 ns
    * - ``scan_out[14:0]``
      - ``clk_core``
      - output, 45% of the period
      - 409 ps
      - 395 ps
+     - 375 ps
      - 4.5 ns
    * - ``scan_in[15]``
      - ``clk_reg``
@@ -311,9 +319,11 @@ ports assume that data changes no earlier than the reference edge.
      - 4.0 ns
      - 4.0 ns
      - 4.0 ns
+     - 4.0 ns
    * - ``scan_out[15]``
      - ``clk_reg``
      - output
+     - 4.5 ns
      - 4.5 ns
      - 4.5 ns
      - 4.5 ns
@@ -462,7 +472,8 @@ Views
 -----
 
 ``make views`` writes the hand-off views of revision A to
-``build/views/base`` and those of revision B to ``build/views/eco``.
+``build/views/base``, those of revision B to ``build/views/eco`` and those
+of revision C to ``build/views/c``.
 
 .. list-table::
    :header-rows: 1
@@ -491,7 +502,7 @@ typical-only models and is an estimate.
 Revisions
 ---------
 
-Both revisions are delivered as release 1.0, commit 4994ce8: ``make
+Revisions A and B are delivered as release 1.0, commit 4994ce8: ``make
 signoff`` from a clean checkout of it (run 22) rebuilt revision A and
 revision B to GDS, bit for bit as runs 20 and 21 built them, and both
 sign-off configurations gave SIGNOFF PASS with ``--release``; every own
@@ -596,3 +607,27 @@ cell, so no wire changed (run 21).
 
 Its known limits: those of revision A, and its setup margin at the slow
 corner is +5.0 ps at 877 ps.
+
+Revision C
+~~~~~~~~~~
+
+Revision C is the 1.20 GHz speed grade, a timing ECO on revision B's routed
+database under the same rules, with its own configuration
+(``signoff/fde_c.toml``). It is in development and is not signed off, so
+none of its views is delivered. For the top level it differs from revision
+B only in ``clk_core`` at 833 ps in ``func`` and the port budgets that
+follow the period (333 ps on the inputs and 375 ps on the outputs, in the
+table under Clocks and port timing). The outline, pins, supply grid, clock
+tree, register map, latency in cycles and the ``shift`` mode are those of
+revisions A and B.
+
+Revision B's database fails 833 ps at 469 endpoints by up to 39.0 ps before
+any round of revision C (run 23), all of them register to register inside
+the block. Its bench passes on the RTL at 833 ps with the same latencies as
+revisions A and B (2,185, 2,697 and 3,209 cycles at P = 2, 3 and 4).
+
+Its power and static drop have not been measured. Scaled from revision B
+by the clock alone, power would be about 207 mW and the drop about 2.1%,
+which would leave the top level about 0.9% of the shared 3%, against 1.03%
+beside revision B. A top level that is to take revision C must budget for
+its measured drop once its sign-off gives it.

@@ -76,7 +76,7 @@ proc register_swaps {hold_target passes report} {
             }
             set hold [tcl::mathfunc::min {*}[lmap pin [concat $outputs $data] {
                 set slack [get_property $pin slack_min]
-                expr {$slack eq "INF" || $slack eq "" ? 1e9 : $slack}
+                expr {[string is double -strict $slack] ? $slack : 1e9}
             }]]
             set loaded 0
             foreach driver $drivers slack $driver_slacks {
@@ -184,4 +184,92 @@ proc shift_backout {masters hold_target report} {
         [expr {1e12 * [tcl::mathfunc::min {*}$hold]}]]
     flush $report
     return $reverted
+}
+
+# Where single swaps no longer gain, because a larger input pin slows the other branches of its driver or no one
+# cell on a path gains alone, the LVT logic cells on a failing endpoint's worst path go to SLVT together. The
+# group is kept when the endpoint's slack rises and hold at every swapped cell's output stays at the target at the
+# fast corner, and otherwise goes back. Endpoints whose paths need the fewest swaps go first.
+proc path_swaps {hold_target passes report} {
+    set total 0
+    for {set pass 1} {$pass <= $passes} {incr pass} {
+        set paths [find_timing_paths -path_delay max -corner slow -group_path_count 1000000 \
+            -endpoint_path_count 1 -slack_max 0]
+        if {[llength $paths] == 0} {
+            break
+        }
+        set groups {}
+        foreach path_end $paths {
+            set cells {}
+            foreach pin [[$path_end path] pins] {
+                if {![$pin is_driver] || [$pin is_top_level_port]} {
+                    continue
+                }
+                set master [db_master $pin]
+                if {[$master isBlock] || [$master isSequential]} {
+                    continue
+                }
+                set net [[sta::sta_to_db_pin $pin] getNet]
+                if {$net eq "NULL" || [$net getSigType] eq "CLOCK"} {
+                    continue
+                }
+                set name [get_full_name [$pin instance]]
+                set twin [swap_twin [$master getName]]
+                if {$twin ne ""} {
+                    lappend cells [list $name [$master getName] $twin [get_full_name $pin]]
+                }
+            }
+            if {[llength $cells]} {
+                lappend groups [list [llength $cells] [get_full_name [$path_end pin]] $cells]
+            }
+        }
+
+        set taken 0
+        set kept 0
+        foreach group [lsort -integer -index 0 $groups] {
+            lassign $group - endpoint cells
+            set pin [get_pins -quiet $endpoint]
+            if {$pin eq ""} {
+                set pin [get_ports $endpoint]
+            }
+            set before [get_property [lindex [find_timing_paths -path_delay max -corner slow -to $pin] 0] slack]
+            if {$before >= 0} {
+                continue
+            }
+            set swapped {}
+            foreach cell $cells {
+                lassign $cell name master twin
+                if {[get_property [get_cells $name] ref_name] eq $master} {
+                    set_master $name $twin
+                    lappend swapped $cell
+                }
+            }
+            if {[llength $swapped] == 0} {
+                continue
+            }
+            set after [get_property [lindex [find_timing_paths -path_delay max -corner slow -to $pin] 0] slack]
+            set hold [tcl::mathfunc::min {*}[lmap cell $swapped {
+                set slack [get_property [get_pins [lindex $cell 3]] slack_min]
+                expr {[string is double -strict $slack] ? $slack : 1e9}
+            }]]
+            if {$after <= $before + 0.05 || $hold < $hold_target} {
+                foreach cell $swapped {
+                    set_master [lindex $cell 0] [lindex $cell 1]
+                }
+                continue
+            }
+            foreach cell $swapped {
+                puts $report "path pass $pass: [lindex $cell 0] [lindex $cell 1] -> [lindex $cell 2] for $endpoint"
+            }
+            incr taken [llength $swapped]
+            incr kept
+        }
+        incr total $taken
+        puts $report [timing_summary "path pass $pass: [llength $paths] endpoints failing at its start, $taken swaps on $kept paths"]
+        flush $report
+        if {$taken == 0} {
+            break
+        }
+    }
+    return $total
 }

@@ -29,6 +29,7 @@ set masters [instance_masters]
 set before [net_pins]
 
 set logic [ranked_repair swap $hold_target 8 $report]
+incr logic [path_swaps $hold_target 6 $report]
 set registers [register_swaps $hold_target 6 $report]
 puts $report [timing_summary "after $logic logic and $registers register swaps (setup against $setup_margin ps margin)"]
 

@@ -235,3 +235,12 @@ stage.
      - 0 (sign-off)
      - 20,820
      - 22-release.rst
+   * - Revisions A and B rebuilt bit for bit in 4 h 12 min and B timed at 833 ps for revision C: 469 endpoints fail; 4,393 logic swaps to SLVT would close them with +1.0 ps; the first try of C's Vt round stalls at -10.1 ps after 1,207 swaps
+     - B's routed database at 833 ps on the flow's extraction, no sign-off run
+     - -39.0 (833 ps)
+     - -10.08
+     - +6.7
+     - 0
+     -
+     - 20,820
+     - 23-picture-833.rst

@@ -123,7 +123,7 @@ foreach corner {slow fast} {
         [llength $ends] [dict size $all_insts] [expr {100.0 * [dict size $all_insts] / $total_instances}] \
         $total_instances]
     if {$corner eq "slow"} {
-        set slow_ends $ends
+        set slow_endpoints [lmap end $ends {get_full_name [get_property $end endpoint]}]
         set slow_classes [lmap end $ends {path_class [get_property $end startpoint] [get_property $end endpoint]}]
         set ranked [lsort -real -index 0 [lmap end $ends class $slow_classes {list [get_property $end slack] $class \
             [get_full_name [get_property $end startpoint]] [get_full_name [get_property $end endpoint]]}]]
@@ -150,63 +150,75 @@ set text [sta::redirect_string_end]
 set out [open $::env(OUT) a]
 puts $out $text
 
-# Reach of Vt swaps: every LVT cell on the failing paths at the slow corner goes to its SLVT twin, first the
-# logic alone and then the registers too, and each class is timed again. Only twins that the ECO may use are
-# taken. The swaps are made in this session only and never written back.
-set swappable {}
-foreach end $slow_ends {
-    foreach point [get_property $end points] {
-        set pin [get_property $point pin]
-        if {[get_property $pin is_port]} {
-            continue
-        }
-        set cell [get_cells -of_objects $pin]
-        set master [get_property $cell ref_name]
-        if {![regexp {^(.+)_ASAP7_75t_L$} $master -> base] || [string match fake* $master]} {
-            continue
-        }
-        if {[string match {*x1p*} $base] || [string match {*xp*} $base] || [string match DFFHQx4* $base]} {
-            continue
-        }
-        if {![llength [get_lib_cells -quiet */${base}_ASAP7_75t_SL]]} {
-            continue
-        }
-        set sequential [[[sta::sta_to_db_inst $cell] getMaster] isSequential]
-        dict set swappable [get_full_name $cell] [list ${base}_ASAP7_75t_SL $sequential]
+# Reach of Vt swaps: every LVT cell on the worst path of a failing endpoint at the slow corner goes to its SLVT
+# twin, and the endpoints' worst paths are found again until none holds an LVT cell left to swap, first for the
+# logic alone and then for the registers too. Each class is then timed again. Only twins that the ECO may use are
+# taken, and the swaps are made in this session only. A swap leaves earlier path ends stale, so the endpoints are
+# found again by name.
+proc endpoint_path {name} {
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} {
+        set pin [get_ports $name]
     }
+    return [lindex [find_timing_paths -path_delay max -corner slow -to $pin] 0]
 }
 
-proc class_slacks {ends classes} {
+proc class_slacks {endpoints classes} {
     set result [dict create]
-    foreach end $ends class $classes {
-        set pin [get_property $end endpoint]
-        set path [lindex [find_timing_paths -path_delay max -corner slow -to $pin] 0]
-        dict lappend result $class [get_property $path slack]
+    foreach name $endpoints class $classes {
+        dict lappend result $class [get_property [endpoint_path $name] slack]
     }
     return $result
 }
 
-proc swap_step {swappable sequential_too} {
+proc swap_to_slvt {endpoints sequential_too} {
     set count 0
-    dict for {name entry} $swappable {
-        lassign $entry twin sequential
-        if {$sequential && !$sequential_too} {
-            continue
+    for {set step 1} {$step <= 20} {incr step} {
+        set cells [dict create]
+        foreach name $endpoints {
+            set path [endpoint_path $name]
+            if {[get_property $path slack] >= 0} {
+                continue
+            }
+            foreach point [get_property $path points] {
+                set pin [get_property $point pin]
+                if {[get_property $pin is_port]} {
+                    continue
+                }
+                set cell [get_cells -of_objects $pin]
+                set master [get_property $cell ref_name]
+                if {![regexp {^(.+)_ASAP7_75t_L$} $master -> base] || [string match fake* $master]} {
+                    continue
+                }
+                if {[string match {*x1p*} $base] || [string match {*xp*} $base] || [string match DFFHQx4* $base]} {
+                    continue
+                }
+                if {![llength [get_lib_cells -quiet */${base}_ASAP7_75t_SL]]} {
+                    continue
+                }
+                if {[[[sta::sta_to_db_inst $cell] getMaster] isSequential] && !$sequential_too} {
+                    continue
+                }
+                dict set cells [get_full_name $cell] ${base}_ASAP7_75t_SL
+            }
         }
-        if {[get_property [get_cells $name] ref_name] ne $twin} {
+        if {[dict size $cells] == 0} {
+            break
+        }
+        dict for {name twin} $cells {
             replace_cell [get_cells $name] [lindex [get_lib_cells */$twin] 0]
-            incr count
         }
+        incr count [dict size $cells]
     }
     return $count
 }
 
-set before [class_slacks $slow_ends $slow_classes]
-set logic_swaps [swap_step $swappable 0]
-set logic [class_slacks $slow_ends $slow_classes]
+set before [class_slacks $slow_endpoints $slow_classes]
+set logic_swaps [swap_to_slvt $slow_endpoints 0]
+set logic [class_slacks $slow_endpoints $slow_classes]
 set logic_hold [expr {1e12 * [sta::worst_slack_scene [sta::find_scene fast] min]}]
-set register_swaps [swap_step $swappable 1]
-set registers [class_slacks $slow_ends $slow_classes]
+set register_swaps [swap_to_slvt $slow_endpoints 1]
+set registers [class_slacks $slow_endpoints $slow_classes]
 set register_hold [expr {1e12 * [sta::worst_slack_scene [sta::find_scene fast] min]}]
 
 proc class_figures {slacks} {
@@ -223,7 +235,7 @@ proc class_figures {slacks} {
     return [list $failing $worst $total]
 }
 
-puts $out [format "\n== reach of Vt swaps on the failing paths, slow corner: %d logic cells, then %d registers, to SLVT" \
+puts $out [format "\n== reach of Vt swaps on the failing paths, slow corner: %d logic cells, then %d cells more with the registers, to SLVT" \
     $logic_swaps $register_swaps]
 puts $out [format "fast hold WNS after the logic swaps %.1f ps, after the register swaps too %.1f ps" \
     $logic_hold $register_hold]

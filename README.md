@@ -7,16 +7,17 @@ estimated from pilot blocks, return through a 512-point IFFT, wait in a hold
 ring until the pilot phase estimates on both sides are known, and leave
 phase-corrected as 16-bit I/Q, one sample per cycle. It is one flat ASAP7
 block with 18 SRAM macros, for 1.10 GHz (550 Mbaud), with a later 1.14 GHz
-revision by timing ECO.
+revision by timing ECO and a 1.20 GHz speed grade in development.
 
 <img src="runs/fde_layout.png" alt="routed layout, cells coloured by unit, worst setup path" width="640">
 
 ## Revisions
 
-Two revisions share one outline, pin placement, power grid and register
+Three revisions share one outline, pin placement, power grid and register
 map. Revision A is the base at 1.10 GHz, built by the stages in `flow/`.
 Revision B reaches 1.14 GHz by a timing ECO (`eco/`) on revision A's routed
-database.
+database. Revision C, the 1.20 GHz speed grade, is a timing ECO on revision
+B's routed database. It is in development and not signed off.
 
 **Release 1.0 is commit 4994ce8**, as `make signoff` built both revisions
 from a clean checkout of it in run 22 (runs/22-release.rst): SIGNOFF PASS
@@ -67,6 +68,24 @@ commit that added run 22's record.
 Run 22 (release 1.0) rebuilt round 1 bit for bit from the rebuilt base, so
 run 21's figures above are release 1.0's.
 
+### Revision C: timing ECO, 1.20 GHz (in development, not signed off)
+
+Figures from run 23 (runs/23-picture-833.rst), which rebuilt revisions A
+and B bit for bit from commit 90a269d, and from the sign-off configuration
+and scripts of the commit that added its record.
+
+| Target | Specification | Result | Run |
+| --- | --- | --- | --- |
+| Sign-off | SIGNOFF PASS with `signoff/fde_c.toml` | not run | |
+| Core clock | 1.20 GHz (833 ps), 27.3 ps setup uncertainty, port budgets 40% / 45% | revision B at 833 ps before any round of C: 469 endpoints fail at the slow corner, WNS -39.0 ps, TNS -10,079.8 ps, all register to register; fast corner +239.2 ps | run 23 |
+| Reach of Vt swaps | | 4,393 logic cells of the failing paths in SLVT, swapped until no failing path holds an LVT cell, close every class with +1.0 ps at the worst endpoint and fast-corner hold unchanged at +6.7 ps; with B's 140 swaps, 4,533 instances (3.1%) | run 23 |
+| Round 1 | Vt swaps, hold kept at 6 ps at the fast corner, backed out in `shift` under 6 ps | first try: 1,207 single swaps leave 12 endpoints failing, WNS -10.1 ps, TNS -57.1 ps at the slow corner, hold +6.7 ps; its database was not kept | run 23 |
+| Hold | 5 ps beyond 8 ps at the fast corner, `func` and `shift` | not measured on a round of C | |
+| Latency | constant, at most 3,232 cycles | 2,185 / 2,697 / 3,209 cycles at P = 2 / 3 / 4, spread 0, bench clock 833 ps, on the RTL; the netlist's gate-level runs wait for sign-off | run 23 |
+| Instances touched | at most 4% of the frozen netlist's instances over B's and C's rounds (5,834) | no round of C kept yet | |
+| Power and drop | 3% per rail, share left to the top level | not measured | |
+| Hand-off views | Liberty within 2 ps of flat timing | not written | |
+
 ## Status
 
 Release 1.0 is commit 4994ce8. `make signoff` from a clean checkout of it,
@@ -77,7 +96,22 @@ in the project's folder (run 22, runs/22-release.rst), ran without a stop in
 - revision B, `signoff/fde_eco.toml`: SIGNOFF PASS, 30 checks passed;
 
 and every own check of both revisions, both revisions' views and their
-check passed. `signoff/pending` is empty.
+check passed.
+
+Revision C is not signed off and not part of any release. Its sign-off
+configuration (`signoff/fde_c.toml`, name `fde-c`), its SDC at 833 ps and its
+own checks and views are in place, and its bench passes on the RTL at
+833 ps (also in CI). Run 23 timed revision B at 833 ps: 469 endpoints fail
+by up to 39.0 ps. Every logic cell of their paths in SLVT would close them
+all with +1.0 ps to spare at the slow corner, so Vt swaps alone reach
+833 ps within the 4% limit, but without the 5 ps margin that B's round
+repaired to. The first try of revision C's Vt round stalled at -10.1 ps with
+1,207 swaps, because its single-swap ranking refuses swaps that load other
+branches, and the round now also swaps whole paths. A round that moves pins
+(sizing and copies of the fan-out buffers ahead of the multipliers'
+compression trees) is the lever for margin. `signoff/pending` lists
+`fde-c`'s setup miss and its missing record; nothing of revisions A and B
+is open.
 
 **Netlist freeze.** The base's final routed database and netlist as `make`
 builds them from the RTL and flow files of commit fa296c8
@@ -102,12 +136,19 @@ compared both configurations with those rows.
 
 Open, with their reasons:
 
-- Wall time of `make signoff`: 6 h 41 min 26 s in run 22, against the aim of about
-  five hours. The work was the same as in run 20, bit for bit, but the machine ran it more slowly: the base took 5 h 14 min to its stream and picture against about 4 h 07 min in run 20 (detailed route 30% and the post-route stage 36% longer), and the ECO round, the two sign-off runs, the own checks and the views after it 1 h 28 min. At run 20's speed the recipe would take about 5 h 35 min, still over the aim; starting the ECO round as soon as the base's post-route database is written, and the base's own checks beside the ECO's sign-off, could shorten it (not tried: the release is the recipe of commit 4994ce8 as it stands).
-- Routing memory: detailed route peaks at 46.0 GB and the post-route
-  route's first pass at 42.5 GB (run 22; 46.7 and 41.7 GB in run 20),
-  above the 36 GB aimed at; the machine needs 48 GB or swap. Thread count
-  and allocator were ruled out (runs/16-rebuild.rst).
+- Revision C: 833 ps is not reached yet (run 23, above). Its Vt round is in
+  development, and a round that moves pins may be needed for margin.
+- Wall time of `make signoff`: 6 h 41 min 26 s for A and B in run 22
+  (about 5 h 35 min at run 20's speed, which run 23's stages matched), against
+  the aim of about 7 hours for A, B and C on run 22's machine. The recipe
+  now builds C's round beside the sign-off runs of A and B and runs A's and
+  B's own checks beside C's sign-off (`scripts/release.sh`); it has not
+  run from a clean checkout yet.
+- Routing memory: detailed route peaks at 46.7 GB and the post-route
+  route's first pass at 42.1 GB (run 23; 46.0 and 42.5 GB in run 22),
+  above the 36 GB aimed at, on a machine of 47 GB without swap, so nothing
+  else may run beside them. Thread count and allocator were ruled out
+  (runs/16-rebuild.rst).
 - Setup headroom of the base: +0.4 ps at the slow corner after the
   post-route route, against the 10 ps aimed at; the raised clock's ECO
   absorbs it (140 swaps, 0.10% of instances).
@@ -119,11 +160,12 @@ Open, with their reasons:
 
 ## Own checks
 
-`make signoff` runs both sign-off configurations and then every own check of
-both revisions, each as a target of its own (`make -k own-checks eco-checks
-check-views`), and fails if any of them does. Results of run 20 (base) and
-run 21 (ECO round 1); run 22 (release 1.0) gave the same figures in every
-check:
+`make signoff` runs the three sign-off configurations and every own check
+of the three revisions, each as a target of its own (`make -k own-checks
+eco-checks check-views-base check-views-eco`, then `make -k c-checks
+check-views-c`), and fails if any of them does. Results of run 20 (base)
+and run 21 (ECO round 1); run 22 (release 1.0, whose recipe had no
+revision C) gave the same figures in every check:
 
 | Check | Target | Result |
 | --- | --- | --- |
@@ -136,6 +178,7 @@ check:
 | Early static drop with the specification's macro power | `ir-estimate` | passes: 2.80% (VDD) and 2.98% (VSS) at global route, run 20 |
 | Macros and supply grid held, instances touched within 4% | `check-held` | passes: 18 macros and 288,114 grid shapes as in the base; 140 touched (0.10%), run 21 |
 | Hand-off views read back, Liberty port arcs against flat timing within 2 ps | `check-views` | passes for both revisions: 506 arcs within 0.003 ps at each corner, run 21 |
+| Revision C's own checks: held macros and grid with instances touched over B's and C's rounds, Vt mix, clock-pin slew at 833 ps, scan shift, utilization; its views | `c-checks`, `check-views-c` | not run yet: no round of revision C has been kept |
 
 `make check-freeze-fault`, `check-held-fault`, `check-views-shifted-base` and
 `check-views-shifted-eco` show those checks failing on a damaged copy
@@ -230,22 +273,31 @@ routes against every other net), `gds` and `picture`, each saving its database u
 the content of its inputs changes. Every stage appends its wall time and peak
 memory to `build/flow/stage_times.txt`. The sign-off command and the own
 checks read the post-route database (`build/flow/7_eco`).
-`make signoff` builds both revisions from RTL to GDS and signs them off:
-the base's stages, then its sign-off with `signoff/fde.toml --release` in the
-background while the ECO rounds (`make eco-rounds eco-gds`) are built from
-the base's routed database, then the ECO's sign-off with
-`signoff/fde_eco.toml --release` beside it, and finally the own checks of
-both revisions and their views. In run 22 (release 1.0, commit 4994ce8)
-at 8 threads the stages up to global route took 55 min 49 s under 4 GB, detailed
-routing 88 min 17 s at a 46.0 GB peak, the post-route stage 2 h 35 min at a
-42.5 GB peak, and the two sign-off runs with the ECO round and then the
-own checks and views 1 h 28 min (base sign-off 48 min 55 s, ECO round 15 min 12 s beside it, ECO sign-off 52 min 50 s, own checks and views 19 min 41 s), so the machine needs 48 GB of
-memory and some swap while the two sign-off runs overlap. The same stages
-ran about a quarter faster in run 20 on the same machine (runs/22-release.rst).
-`make signoff-eco` signs off the ECO revision alone.
+`make signoff` builds the three revisions from RTL to GDS and signs them off
+(`scripts/release.sh`): the base's stages, then its sign-off with
+`signoff/fde.toml --release` in the background while B's round is built
+from the base's routed database, B's sign-off with `signoff/fde_eco.toml
+--release` beside it while C's rounds are built from B's database, and C's
+sign-off with `signoff/fde_c.toml --release` as soon as A's or B's has
+ended, so that at most two sign-off runs overlap and none overlaps a route
+pass. A's and B's own checks and views run beside C's sign-off, and C's
+after it. The recipe samples the machine's memory in use and each sign-off
+run's process tree every 10 s (`scripts/memory_log.py`,
+`build/release/memory.txt`). The largest processes measured so far are
+detailed route at 46.7 GB and the post-route route's first pass at
+42.1 GB (run 23), and a sign-off run at 22.4 GB (run 21). Run 22 built A
+and B with the recipe of release 1.0 in 6 h 41 min 26 s, the stages up to
+global route taking 55 min 49 s, detailed route 88 min 17 s, the post-route
+stage 2 h 35 min and the two sign-off runs with B's round and then the own
+checks and views 1 h 28 min. Run 23 built A to its post-route database
+and B's round and stream in 4 h 12 min, stages that took about 5 h 25 min
+in run 22 (runs/23-picture-833.rst).
+`make signoff-eco` signs off revision B alone and `make signoff-c`
+revision C alone.
 
 `make raised` times the final database at the raised clock (877 ps) by path
-class (`scripts/raised_clock.tcl`).
+class (`scripts/raised_clock.tcl`), and `make c-picture` times revision B's
+database at 833 ps by path class, with the reach of Vt swaps on each class.
 
 The timing ECO for 1.14 GHz starts from the frozen base's final database
 (`build/flow/7_eco`) and writes each round under `build/eco/`:
@@ -254,7 +306,13 @@ threshold voltage of cells on failing paths, ranked by the failing endpoints
 each swap repairs), `make eco-gds` streams the last round, and `eco-checks`
 runs the ECO's own checks (macros and supply grid held, instances touched
 within 4%, Vt mix, clock-pin slew, scan shift, utilization).
-`make views` writes the views of the base and of the ECO under
+Revision C's rounds start from revision B's database and write under
+`build/eco_c/`: `make c-rounds` (round 1, `eco/c_round1.tcl`, swaps the
+threshold voltage of logic and then of registers on failing paths at 833 ps,
+and backs out in `shift` mode every change on a fast-corner hold path under
+6 ps), `make c-gds`, and `c-checks` for the same own checks, with
+instances touched counted over B's and C's rounds together.
+`make views` writes the views of the three revisions under
 `build/views/` (GDS, LEF abstract, Liberty at the slow, typical and fast
 corners, netlists with and without physical cells, SPEF per corner, SDC per
 mode), and `make check-views` reads them back and compares the Liberty's port
