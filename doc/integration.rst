@@ -621,10 +621,15 @@ table under Clocks and port timing). The outline, pins, supply grid, clock
 tree, register map, latency in cycles and the ``shift`` mode are those of
 revisions A and B.
 
-Revision B's database fails 833 ps at 469 endpoints by up to 39.0 ps before
-any round of revision C (run 23), all of them register to register inside
-the block. Its bench passes on the RTL at 833 ps with the same latencies as
-revisions A and B (2,185, 2,697 and 3,209 cycles at P = 2, 3 and 4).
+Revision B's database fails 833 ps at 469 endpoints by up to 39.0 ps
+(run 23), all of them register to register inside the block. Round 1 of
+revision C swaps 1,346 cells from LVT to SLVT and moves no cell, so no wire
+changed, and the round's own report reads +5.0 ps of setup at the slow
+corner and +6.7 ps of hold at the fast corner in ``func`` and ``shift``
+(run 24). These figures come from the flow's extraction and have not been
+confirmed by sign-off. Its bench passes on the RTL at 833 ps with the same
+latencies as revisions A and B (2,185, 2,697 and 3,209 cycles at P = 2, 3
+and 4).
 
 Its power and static drop have not been measured. Scaled from revision B
 by the clock alone, power would be about 207 mW and the drop about 2.1%,

@@ -3,8 +3,8 @@ source eco/common.tcl
 source eco/c_common.tcl
 set_thread_count 4
 
-# Revision C's round 1 swaps the threshold voltage of cells on failing paths at 833 ps, logic first and then
-# registers, and nothing else. A swap keeps the cell's layout and pins, so no net loses its wires and the database
+# Revision C's round 1 swaps the threshold voltage of cells on failing paths at 833 ps, single logic cells
+# first, then a whole path's logic cells together, then registers, and nothing else. A swap keeps the cell's layout and pins, so no net loses its wires and the database
 # is written as the round's final one.
 set start build/eco/round1/7_eco
 set out build/eco_c/round1
@@ -48,11 +48,11 @@ foreach inst [[ord::get_db_block] getInsts] {
     if {$master ne [dict get $masters [$inst getName]]} {
         incr changed
     }
-    if {[string match *_ASAP7_75t_SL $master]} {
+    if {[string match *_ASAP7_75t_SL $master] && ![regexp {^(FILLER|TAPCELL|DECAP)} $master]} {
         incr slvt
     }
 }
-puts $report "round 1: $changed instances changed against revision B, $slvt SLVT cells"
+puts $report "round 1: $changed instances changed against revision B, $slvt SLVT cells without fill, taps and decaps"
 sta::redirect_string_begin
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 puts $report [sta::redirect_string_end]

@@ -269,7 +269,8 @@ other branches, which the ranking refuses. The round now adds passes that
 swap the LVT cells of a failing endpoint's whole worst path together, kept
 only where the endpoint gains and hold at the fast corner stays at 6 ps.
 This try's database was not kept: the script file was changed while the
-run read it, and its last lines failed, so make removed the database.
+run read it, and its last lines failed, so make removed the database. The
+round with the path passes is run 24.
 Not run
 -------
 

@@ -26,8 +26,9 @@ both revisions and their views passed. Run 22 rebuilt the databases of
 runs 20 and 21 bit for bit, so the figures below, which name run 20 (the
 base's clean rebuild and netlist freeze, commit fa296c8) or run 21 (ECO
 round 1 on run 20's database), are those of release 1.0 too. Earlier runs
-are listed in runs/runs.rst. This README's figures were written in the
-commit that added run 22's record.
+are listed in runs/runs.rst. This README's figures of revisions A and B
+were written in the commit that added run 22's record, and those of
+revision C in the commit that added run 24's record.
 
 ### Revision A: base, 1.10 GHz (signed off, frozen)
 
@@ -71,20 +72,28 @@ run 21's figures above are release 1.0's.
 ### Revision C: timing ECO, 1.20 GHz (in development, not signed off)
 
 Figures from run 23 (runs/23-picture-833.rst), which rebuilt revisions A
-and B bit for bit from commit 90a269d, and from the sign-off configuration
-and scripts of the commit that added its record.
+and B bit for bit from commit 90a269d and timed B at 833 ps, and run 24
+(runs/24-c-round1.rst), round 1 of revision C with the scripts of the
+commit that added its record, timed by the round's own report on the flow's
+extraction. No sign-off run of `fde-c` has been made.
 
 | Target | Specification | Result | Run |
 | --- | --- | --- | --- |
 | Sign-off | SIGNOFF PASS with `signoff/fde_c.toml` | not run | |
 | Core clock | 1.20 GHz (833 ps), 27.3 ps setup uncertainty, port budgets 40% / 45% | revision B at 833 ps before any round of C: 469 endpoints fail at the slow corner, WNS -39.0 ps, TNS -10,079.8 ps, all register to register; fast corner +239.2 ps | run 23 |
 | Reach of Vt swaps | | 4,393 logic cells of the failing paths in SLVT, swapped until no failing path holds an LVT cell, close every class with +1.0 ps at the worst endpoint and fast-corner hold unchanged at +6.7 ps; with B's 140 swaps, 4,533 instances (3.1%) | run 23 |
-| Round 1 | Vt swaps, hold kept at 6 ps at the fast corner, backed out in `shift` under 6 ps | first try: 1,207 single swaps leave 12 endpoints failing, WNS -10.1 ps, TNS -57.1 ps at the slow corner, hold +6.7 ps; its database was not kept | run 23 |
-| Hold | 5 ps beyond 8 ps at the fast corner, `func` and `shift` | not measured on a round of C | |
+| Round 1 | Vt swaps, hold kept at 6 ps at the fast corner, backed out in `shift` under 6 ps | 1,346 LVT-to-SLVT swaps (1,205 single, 141 on 20 whole paths), no net opened or moved: setup +5.0 ps (slow), +239.2 ps (fast), TNS 0 in `func` at 833 ps; `shift` +4,479.3 ps; not signed off | run 24 |
+| Hold | 5 ps beyond 8 ps at the fast corner, `func` and `shift` | +14.4 ps (slow), +6.7 ps (fast) in `func`; +14.5 ps and +6.7 ps in `shift` (round's report) | run 24 |
 | Latency | constant, at most 3,232 cycles | 2,185 / 2,697 / 3,209 cycles at P = 2 / 3 / 4, spread 0, bench clock 833 ps, on the RTL; the netlist's gate-level runs wait for sign-off | run 23 |
-| Instances touched | at most 4% of the frozen netlist's instances over B's and C's rounds (5,834) | no round of C kept yet | |
+| Instances touched | at most 4% of the frozen netlist's instances over B's and C's rounds (5,834) | 1,486 of 145,853 (1.02%): B's 140 and C's 1,346 swaps, none added, removed or moved (`c-check-held`) | run 24 |
+| SLVT share | at most 32% of cells | 1.5% (2,253 of 145,835) | run 24 |
 | Power and drop | 3% per rail, share left to the top level | not measured | |
 | Hand-off views | Liberty within 2 ps of flat timing | not written | |
+
+Revision C's round 1 meets 833 ps on the flow's extraction with Vt swaps
+alone, so its part of the release recipe is a Vt-only round. The sign-off
+run, which also gives power, drop and the gate-level latency at 833 ps, is
+the next step.
 
 ## Status
 
@@ -102,16 +111,15 @@ Revision C is not signed off and not part of any release. Its sign-off
 configuration (`signoff/fde_c.toml`, name `fde-c`), its SDC at 833 ps and its
 own checks and views are in place, and its bench passes on the RTL at
 833 ps (also in CI). Run 23 timed revision B at 833 ps: 469 endpoints fail
-by up to 39.0 ps. Every logic cell of their paths in SLVT would close them
-all with +1.0 ps to spare at the slow corner, so Vt swaps alone reach
-833 ps within the 4% limit, but without the 5 ps margin that B's round
-repaired to. The first try of revision C's Vt round stalled at -10.1 ps with
-1,207 swaps, because its single-swap ranking refuses swaps that load other
-branches, and the round now also swaps whole paths. A round that moves pins
-(sizing and copies of the fan-out buffers ahead of the multipliers'
-compression trees) is the lever for margin. `signoff/pending` lists
-`fde-c`'s setup miss and its missing record; nothing of revisions A and B
-is open.
+by up to 39.0 ps. Round 1 of revision C (run 24) closes them with 1,346
+Vt swaps and no net opened, reaching +5.0 ps of setup at the slow corner
+and keeping +6.7 ps of hold at the fast corner in both modes on the flow's
+extraction, with 1.02% of the instances touched over B's and C's rounds.
+Its single-swap ranking stalled at 23 endpoints, because it refuses swaps
+that load other branches of their driver, and passes that swap a whole
+path's cells together cleared them. The round has not been through
+sign-off. `signoff/pending` lists `fde-c`'s missing record; nothing of
+revisions A and B is open.
 
 **Netlist freeze.** The base's final routed database and netlist as `make`
 builds them from the RTL and flow files of commit fa296c8
@@ -136,8 +144,11 @@ compared both configurations with those rows.
 
 Open, with their reasons:
 
-- Revision C: 833 ps is not reached yet (run 23, above). Its Vt round is in
-  development, and a round that moves pins may be needed for margin.
+- Revision C: round 1 meets 833 ps on the flow's extraction (run 24), but
+  `fde-c` has not been signed off, its figures are not recorded, its views
+  are not written and no release holds it. Its power and drop, and the
+  excerpts of the worst setup and hold paths that run 21's record lacks for
+  revision B, come with the sign-off runs.
 - Wall time of `make signoff`: 6 h 41 min 26 s for A and B in run 22
   (about 5 h 35 min at run 20's speed, which run 23's stages matched), against
   the aim of about 7 hours for A, B and C on run 22's machine. The recipe
@@ -308,9 +319,11 @@ runs the ECO's own checks (macros and supply grid held, instances touched
 within 4%, Vt mix, clock-pin slew, scan shift, utilization).
 Revision C's rounds start from revision B's database and write under
 `build/eco_c/`: `make c-rounds` (round 1, `eco/c_round1.tcl`, swaps the
-threshold voltage of logic and then of registers on failing paths at 833 ps,
-and backs out in `shift` mode every change on a fast-corner hold path under
-6 ps), `make c-gds`, and `c-checks` for the same own checks, with
+threshold voltage of logic cells on failing paths at 833 ps one by one,
+ranked by the endpoints each repairs, then of a whole path's cells together
+where single swaps no longer gain, then of registers, and backs out in
+`shift` mode every change on a fast-corner hold path under 6 ps),
+`make c-gds`, and `c-checks` for the same own checks, with
 instances touched counted over B's and C's rounds together.
 `make views` writes the views of the three revisions under
 `build/views/` (GDS, LEF abstract, Liberty at the slow, typical and fast
