@@ -23,6 +23,12 @@ What was run
   while the slow corner's path ends are current. The third try took
   1 min 48 s at 4.2 GB, and the fourth, which repeats the swaps until no
   failing path has an LVT cell left (below), took 2 min 03 s at 4.2 GB.
+* ``scripts/worst_paths.tcl`` on A's and B's databases (and on C's round 1
+  of run 24): the five worst setup endpoints of each path group at the slow
+  corner and hold endpoints at the fast corner in ``func`` and ``shift``,
+  with their classes. Their lines now stand in the excerpts of runs 20, 21
+  and 24, whose databases these are bit for bit, since those records had
+  none.
 * ``signoff run signoff/fde_c.toml --only lock,design,bench``, which runs
   the bench on the RTL with its clock at 833 ps: all 12 runs passed, with
   latencies of 2,185, 2,697 and 3,209 cycles at P = 2, 3 and 4, spread 0,

@@ -146,9 +146,9 @@ Open, with their reasons:
 
 - Revision C: round 1 meets 833 ps on the flow's extraction (run 24), but
   `fde-c` has not been signed off, its figures are not recorded, its views
-  are not written and no release holds it. Its power and drop, and the
-  excerpts of the worst setup and hold paths that run 21's record lacks for
-  revision B, come with the sign-off runs.
+  are not written and no release holds it. Its power and drop come with its
+  sign-off run, and B's power parts (leakage, switching, internal, clock)
+  with the next sign-off run of B.
 - Wall time of `make signoff`: 6 h 41 min 26 s for A and B in run 22
   (about 5 h 35 min at run 20's speed, which run 23's stages matched), against
   the aim of about 7 hours for A, B and C on run 22's machine. The recipe
