@@ -244,8 +244,8 @@ stage.
      -
      - 20,820
      - 23-picture-833.rst
-   * - Revision C, round 1 at 833 ps on revision B's database: 1,346 LVT-to-SLVT swaps (1,205 single, 141 on 20 whole paths), no net opened; own checks pass, 1.02% of instances touched over B and C; not signed off
-     - ECO round, round's report on the flow's extraction
+   * - Revision C, round 1 at 833 ps on revision B's database: 1,346 LVT-to-SLVT swaps (1,205 single, 141 on 20 whole paths), no net opened; own checks pass, 1.02% of instances touched over B and C; sign-off ``slack`` alone passes, full sign-off not run
+     - ECO round, round's report and sign-off ``slack`` on extracted parasitics
      - +5.0 (833 ps)
      - 0.0
      - +6.7
