@@ -626,8 +626,9 @@ Revision B's database fails 833 ps at 469 endpoints by up to 39.0 ps
 revision C swaps 1,346 cells from LVT to SLVT and moves no cell, so no wire
 changed, and the round's own report reads +5.0 ps of setup at the slow
 corner and +6.7 ps of hold at the fast corner in ``func`` and ``shift``
-(run 24). These figures come from the flow's extraction and have not been
-confirmed by sign-off. Its bench passes on the RTL at 833 ps with the same
+(run 24). The sign-off command's ``slack`` check, run alone, reads the
+same: +5.0 ps of setup at the slow corner and +6.7 ps of hold at the fast
+corner. The rest of its sign-off has not been run. Its bench passes on the RTL at 833 ps with the same
 latencies as revisions A and B (2,185, 2,697 and 3,209 cycles at P = 2, 3
 and 4).
 

@@ -3,8 +3,10 @@ Run 24: revision C, round 1 at 833 ps
 
 Revision C's first round, on revision B's database as run 23 rebuilt it,
 with ``eco/c_round1.tcl`` and ``eco/c_common.tcl`` of the commit that added
-this record, apart from the count in the round's closing line (below). The round was timed by its own report on the flow's
-extraction. The sign-off of ``fde-c`` was not run.
+this record, apart from the count in the round's closing line (below).
+The round was timed by its own report on the flow's extraction and by the
+sign-off command's ``slack`` check alone. The full sign-off of ``fde-c``
+was not run.
 
 What was run
 ------------
@@ -13,6 +15,10 @@ What was run
   5.1 GB, then its extraction and report (``eco/c_report.tcl``) in
   3 min 21 s.
 * ``make -k -j 3 c-gds c-checks``: the stream and revision C's own checks.
+* ``signoff run signoff/fde_c.toml --only slack -j 7``, which extracts the
+  round's layout afresh and times every mode and corner: 9 min 47 s, with
+  its largest process at 4.3 GB. It ended ``SIGNOFF PARTIAL``, with
+  ``slack`` passing all 42 items.
 
 Round 1
 -------
@@ -82,7 +88,34 @@ needed a swap, and no change left a hold path in ``shift`` under 6 ps.
      - +6.7
 
 TNS is zero at both corners in both modes, and the report lists no slew,
-capacitance or fanout violator.
+capacitance or fanout violator. The sign-off command's ``slack`` check on
+its own extraction agrees:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (sign-off ``slack``)
+     - Slow
+     - Typical
+     - Fast
+   * - Setup, ``func`` at 833 ps (ps)
+     - +5.0
+     - +203.5
+     - +250.4
+   * - Setup, ``shift`` (ps)
+     - +4,479.4
+     - +4,547.8
+     - +4,585.3
+   * - Hold, ``func`` and ``shift`` (ps)
+     - +14.4
+     - +8.7
+     - +6.7
+
+The worst setup endpoint is ``u_eq.u_sample.q[6]`` to
+``u_eq.u_multiply.real_first_q[74]``, and the worst hold endpoint at the
+fast corner ``u_ifft.u_twiddle6.sum_i[22]`` to
+``u_ifft.u_twiddle6.high_sum_i[8]``, as in revision B. Paths through the
+memories rest on their typical-only views and are estimates.
 
 Own checks
 ----------
@@ -111,9 +144,9 @@ so the post-route route had no neighbour to move.
 Not run
 -------
 
-The sign-off of ``fde-c`` (and with it equivalence, the frozen comparison,
-gate-level simulation at 833 ps, power and drop, and the typical corner) was
-not run, so revision C is not signed off and has no recorded figures. Its
-views were not written.
+The full sign-off of ``fde-c`` (and with it equivalence, the frozen
+comparison, gate-level simulation at 833 ps, clocks, electrical, power and
+drop, routing, DRC and LVS) was not run, so revision C is not signed off
+and has no recorded figures. Its views were not written.
 
 Excerpts are in ``24-excerpts.txt``.

@@ -75,25 +75,26 @@ Figures from run 23 (runs/23-picture-833.rst), which rebuilt revisions A
 and B bit for bit from commit 90a269d and timed B at 833 ps, and run 24
 (runs/24-c-round1.rst), round 1 of revision C with the scripts of the
 commit that added its record, timed by the round's own report on the flow's
-extraction. No sign-off run of `fde-c` has been made.
+extraction and by the sign-off command's `slack` check alone. No full
+sign-off run of `fde-c` has been made.
 
 | Target | Specification | Result | Run |
 | --- | --- | --- | --- |
-| Sign-off | SIGNOFF PASS with `signoff/fde_c.toml` | not run | |
+| Sign-off | SIGNOFF PASS with `signoff/fde_c.toml` | not run in full; `--only slack` passes its 42 items (SIGNOFF PARTIAL) | run 24 |
 | Core clock | 1.20 GHz (833 ps), 27.3 ps setup uncertainty, port budgets 40% / 45% | revision B at 833 ps before any round of C: 469 endpoints fail at the slow corner, WNS -39.0 ps, TNS -10,079.8 ps, all register to register; fast corner +239.2 ps | run 23 |
 | Reach of Vt swaps | | 4,393 logic cells of the failing paths in SLVT, swapped until no failing path holds an LVT cell, close every class with +1.0 ps at the worst endpoint and fast-corner hold unchanged at +6.7 ps; with B's 140 swaps, 4,533 instances (3.1%) | run 23 |
-| Round 1 | Vt swaps, hold kept at 6 ps at the fast corner, backed out in `shift` under 6 ps | 1,346 LVT-to-SLVT swaps (1,205 single, 141 on 20 whole paths), no net opened or moved: setup +5.0 ps (slow), +239.2 ps (fast), TNS 0 in `func` at 833 ps; `shift` +4,479.3 ps; not signed off | run 24 |
-| Hold | 5 ps beyond 8 ps at the fast corner, `func` and `shift` | +14.4 ps (slow), +6.7 ps (fast) in `func`; +14.5 ps and +6.7 ps in `shift` (round's report) | run 24 |
+| Round 1 | Vt swaps, hold kept at 6 ps at the fast corner, backed out in `shift` under 6 ps | 1,346 LVT-to-SLVT swaps (1,205 single, 141 on 20 whole paths), no net opened or moved: sign-off `slack` reads setup +5.0 ps (slow), +203.5 ps (typical), +250.4 ps (fast), TNS 0 in `func` at 833 ps; `shift` +4,479.4 ps | run 24 |
+| Hold | 5 ps beyond 8 ps at the fast corner, `func` and `shift` | +14.4 ps (slow), +8.7 ps (typical), +6.7 ps (fast) in `func` and `shift` (sign-off `slack`) | run 24 |
 | Latency | constant, at most 3,232 cycles | 2,185 / 2,697 / 3,209 cycles at P = 2 / 3 / 4, spread 0, bench clock 833 ps, on the RTL; the netlist's gate-level runs wait for sign-off | run 23 |
 | Instances touched | at most 4% of the frozen netlist's instances over B's and C's rounds (5,834) | 1,486 of 145,853 (1.02%): B's 140 and C's 1,346 swaps, none added, removed or moved (`c-check-held`) | run 24 |
 | SLVT share | at most 32% of cells | 1.5% (2,253 of 145,835) | run 24 |
 | Power and drop | 3% per rail, share left to the top level | not measured | |
 | Hand-off views | Liberty within 2 ps of flat timing | not written | |
 
-Revision C's round 1 meets 833 ps on the flow's extraction with Vt swaps
-alone, so its part of the release recipe is a Vt-only round. The sign-off
-run, which also gives power, drop and the gate-level latency at 833 ps, is
-the next step.
+Revision C's round 1 meets 833 ps with Vt swaps alone, so its part of the
+release recipe is a Vt-only round. The full sign-off run, which also gives
+equivalence, power, drop and the gate-level latency at 833 ps, is the next
+step.
 
 ## Status
 
@@ -114,7 +115,8 @@ own checks and views are in place, and its bench passes on the RTL at
 by up to 39.0 ps. Round 1 of revision C (run 24) closes them with 1,346
 Vt swaps and no net opened, reaching +5.0 ps of setup at the slow corner
 and keeping +6.7 ps of hold at the fast corner in both modes on the flow's
-extraction, with 1.02% of the instances touched over B's and C's rounds.
+extraction, which the sign-off command's `slack` check confirms on its
+own, with 1.02% of the instances touched over B's and C's rounds.
 Its single-swap ranking stalled at 23 endpoints, because it refuses swaps
 that load other branches of their driver, and passes that swap a whole
 path's cells together cleared them. The round has not been through
@@ -144,8 +146,8 @@ compared both configurations with those rows.
 
 Open, with their reasons:
 
-- Revision C: round 1 meets 833 ps on the flow's extraction (run 24), but
-  `fde-c` has not been signed off, its figures are not recorded, its views
+- Revision C: round 1 meets 833 ps (run 24, round's report and sign-off
+  `slack` alone), but `fde-c` has not been signed off in full, its figures are not recorded, its views
   are not written and no release holds it. Its power and drop come with its
   sign-off run, and B's power parts (leakage, switching, internal, clock)
   with the next sign-off run of B.
