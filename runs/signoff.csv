@@ -16,6 +16,23 @@ fde,setup_slack_ns,0.000399
 fde,synth_cells,136934
 fde,timed_endpoints,84944
 fde,wire_length_um,675154
+fde-c,bench_latency_cycles,3209
+fde-c,bench_latency_spread_cycles,0
+fde-c,bench_samples_per_cycle,1
+fde-c,cell_area_um2,20819.9
+fde-c,core_area_um2,50424.2
+fde-c,die_area_um2,53538.5
+fde-c,die_aspect,2.5
+fde-c,excepted_endpoints,2934
+fde-c,exceptions,10
+fde-c,hold_slack_ns,0.006684
+fde-c,max_delays_ns,10.833
+fde-c,period_ns,0.833
+fde-c,power_mw,202.817
+fde-c,setup_slack_ns,0.005017
+fde-c,synth_cells,145835
+fde-c,timed_endpoints,84944
+fde-c,wire_length_um,675154
 fde-eco,bench_latency_cycles,3209
 fde-eco,bench_latency_spread_cycles,0
 fde-eco,bench_samples_per_cycle,1
