@@ -141,8 +141,8 @@ raised: $(FINAL).odb $(FINAL).spef scripts/raised_clock.tcl constraints/func_877
 	ODB=$(FINAL).odb SPEF=$(FINAL).spef OUT=build/raised/final_877.txt $(OPENROAD) scripts/raised_clock.tcl
 
 # Revisions A, B and C from RTL to GDS, all three sign-off configurations at their release bars, and every own
-# check of each. A's sign-off runs while B's round is built, B's beside it and C's round beside both; C's sign-off
-# starts once A's or B's has ended, so that at most two overlap. The own checks and views follow
-# (scripts/release.sh), and make signoff fails if any of them does.
+# check of each. The three sign-off runs go one at a time, since two side by side filled the machine (run 25); B's
+# and C's rounds, then the own checks and views, run beside them (scripts/release.sh). make signoff fails if any
+# sign-off run or own check does.
 signoff: $(FINAL).gds runs/fde_layout.png
 	MAKE="$(MAKE)" bash scripts/release.sh

@@ -1,6 +1,8 @@
 #!/usr/bin/env python3
 # memory_log.py LOG NAME=PIDFILE ...   samples every 10 s until LOG.stop appears
 # memory_log.py --summary LOG          peaks of each tree, and of the machine while two or more ran
+# Samples are in MiB; the summary gives GB of 10^6 kB, the unit of the project's other memory figures, which come
+# from GNU time's and /proc/meminfo's kB (1,024 bytes).
 import os
 import sys
 import time
@@ -64,9 +66,12 @@ def summary(log):
                 overlap = max(overlap, used)
     if samples == 0:
         sys.exit(f"memory_log: {log} has no sample")
+    def gb(mib):
+        return mib * 1024 / 1e6
+
     for name, peak in peaks.items():
-        print(f"{name}: peak {peak / 1024:.1f} GB")
-    print(f"machine: peak {machine / 1024:.1f} GB, {overlap / 1024:.1f} GB while two or more ran, {samples} samples")
+        print(f"{name}: peak {gb(peak):.1f} GB")
+    print(f"machine: peak {gb(machine):.1f} GB, {gb(overlap):.1f} GB while two or more ran, {samples} samples")
 
 
 def main():

@@ -1,20 +1,25 @@
 #!/bin/bash
-# The sign-off part of make signoff, once the base's stream and picture exist. At most two sign-off runs overlap
-# (each peaks at about 22 GB), and no route pass runs beside one.
+# The sign-off part of make signoff, once the base's stream and picture exist.
+#
+# A sign-off run's process tree holds 17 to 27 GB for most of its 48 minutes. Two side by side filled the machine's
+# 49.5 GB (no swap) and the kernel killed one (run 25), so the sign-off runs go one at a time, A, B, C, each starting
+# as soon as the one before has ended and its own database is written. Beside them, one make at a time (two jobs at
+# most, about 5 GB each): B's round and stream, C's round and stream from B's database, then the own checks and
+# views of A, B and C. No route pass runs beside any of it.
 set -u
 cd "$(dirname "$0")/.."
 
 flow=build/flow
 eco=build/eco
 eco_c=build/eco_c
+rel=build/release
 jobs=7
 make=${MAKE:-make}
-mkdir -p $eco $eco_c build/release
-rm -f $flow/signoff.status $eco/signoff.status $eco_c/signoff.status build/release/*.status build/release/*.pid \
-    build/release/memory.log build/release/memory.log.stop
+mkdir -p $eco $eco_c $rel
+rm -f $flow/signoff.status $eco/signoff.status $eco_c/signoff.status $rel/*.status $rel/*.pid \
+    $rel/memory.log $rel/memory.log.stop
 
-python3 scripts/memory_log.py build/release/memory.log a=build/release/a.pid b=build/release/b.pid \
-    c=build/release/c.pid &
+python3 scripts/memory_log.py $rel/memory.log a=$rel/a.pid b=$rel/b.pid c=$rel/c.pid &
 sampler=$!
 
 # one sign-off run in the background, with its peak memory and wall time from GNU time
@@ -25,63 +30,53 @@ signoff_run() {
         /usr/bin/time -v -o $folder/signoff.time signoff run $config --release -j $jobs > $folder/signoff.out 2>&1
         echo $? > $folder/signoff.status
     } &
-    echo $! > build/release/$name.pid
+    echo $! > $rel/$name.pid
 }
 
-ended() {
-    [ -f "$1/signoff.status" ]
+wait_for() {
+    until [ -f "$1" ]; do
+        sleep 30
+    done
+}
+
+# the builds and checks beside the sign-off runs, in the order they can start
+side_lane() {
+    local b=1 c=1
+    if $make eco-rounds eco-gds; then b=0; $make c-rounds c-gds && c=0; fi
+    echo $b > $rel/round_b.status
+    echo $c > $rel/round_c.status
+    $make -k -j 2 own-checks check-views-base; echo $? > $rel/checks_a.status
+    if [ $b -eq 0 ]; then $make -k -j 2 eco-checks check-views-eco; echo $? > $rel/checks_b.status
+    else echo 1 > $rel/checks_b.status; fi
+    if [ $c -eq 0 ]; then $make -k -j 2 c-checks check-views-c; echo $? > $rel/checks_c.status
+    else echo 1 > $rel/checks_c.status; fi
 }
 
 signoff_run a signoff/fde.toml $flow
+side_lane > $rel/side_lane.out 2>&1 &
+side=$!
 
-# revision B's round and stream, then its sign-off beside A's and C's round beside both
-status_b=0
-status_c=0
-if $make eco-rounds eco-gds; then
-    signoff_run b signoff/fde_eco.toml $eco
-    if ! $make c-rounds c-gds; then
-        status_c=1
-    fi
-else
-    status_b=1
-    status_c=1
-    echo 1 > $eco/signoff.status
-fi
-
-# C's sign-off waits for A's or B's to end
-if [ $status_c -eq 0 ]; then
-    until ended $flow || ended $eco; do
-        sleep 30
-    done
-    signoff_run c signoff/fde_c.toml $eco_c
-else
-    echo 1 > $eco_c/signoff.status
-fi
-
-# A's and B's own checks and views, beside C's sign-off once both of theirs have ended
-until ended $flow && ended $eco; do
-    sleep 30
-done
+wait_for $flow/signoff.status
 tail -n 30 $flow/signoff.out
-[ $status_b -eq 0 ] && tail -n 30 $eco/signoff.out
-$make -k -j 3 own-checks eco-checks check-views-base check-views-eco
-echo $? > build/release/checks_ab.status
+wait_for $rel/round_b.status
+if [ "$(cat $rel/round_b.status)" = 0 ]; then signoff_run b signoff/fde_eco.toml $eco; else echo 1 > $eco/signoff.status; fi
+wait_for $eco/signoff.status
+[ -f $eco/signoff.out ] && tail -n 30 $eco/signoff.out
+wait_for $rel/round_c.status
+if [ "$(cat $rel/round_c.status)" = 0 ]; then signoff_run c signoff/fde_c.toml $eco_c; else echo 1 > $eco_c/signoff.status; fi
+wait_for $eco_c/signoff.status
+[ -f $eco_c/signoff.out ] && tail -n 30 $eco_c/signoff.out
+wait $side
+cat $rel/side_lane.out
 
-until ended $eco_c; do
-    sleep 30
-done
-[ $status_c -eq 0 ] && tail -n 30 $eco_c/signoff.out
-$make -k -j 3 c-checks check-views-c
-echo $? > build/release/checks_c.status
-
-touch build/release/memory.log.stop
+touch $rel/memory.log.stop
 wait $sampler
-python3 scripts/memory_log.py --summary build/release/memory.log | tee build/release/memory.txt
+python3 scripts/memory_log.py --summary $rel/memory.log | tee $rel/memory.txt
 for folder in $flow $eco $eco_c; do
     [ -f $folder/signoff.time ] && grep -E "Elapsed|Maximum resident" $folder/signoff.time | sed "s|^|$folder: |"
 done
 
 verdict="$(cat $flow/signoff.status) $(cat $eco/signoff.status) $(cat $eco_c/signoff.status)"
-verdict="$verdict $(cat build/release/checks_ab.status) $(cat build/release/checks_c.status)"
-echo "release: sign-off A B C, own checks A and B, C: $verdict"
-[ "$verdict" = "0 0 0 0 0" ]
+verdict="$verdict $(cat $rel/checks_a.status) $(cat $rel/checks_b.status) $(cat $rel/checks_c.status)"
+echo "release: sign-off A B C, own checks and views A B C: $verdict"
+[ "$verdict" = "0 0 0 0 0 0" ]
