@@ -183,12 +183,16 @@ changed for each.
        runs side by side need about 67 GB on a 48 GiB machine without swap,
        and a route pass (42.5 GB) beside a sign-off run does not fit at all.
      - high
-     - At most two sign-off runs at once and none beside a route pass
-       (``scripts/release.sh``). C's part of the release stays a Vt-only
-       round or close to it. The wall-time aim is about 7 hours on the
-       machine of run 22, and the release run takes a session of its own.
-     - Wall time and peak memory of the release run, with each sign-off
-       run's peak (``build/release/memory.txt``)
+     - At most two sign-off runs at once and none beside a route pass, as
+       planned; run 25 then measured two side by side at 49.5 GB, the whole
+       machine, and the kernel killed one, so ``scripts/release.sh`` runs
+       the sign-off runs one at a time, with the rounds, own checks and
+       views beside them. C's part of the release is a Vt-only round. The
+       wall-time aim is about 7 hours on the machine of run 22, and the
+       release run takes a session of its own.
+     - Run 25 (memory of two sign-off runs side by side, and of one alone);
+       the release run's wall time and peaks (``build/release/memory.txt``)
+       are open until release 1.1 is built
    * - 19
      - At 833 ps with 27.3 ps of uncertainty every endpoint loses 44 ps, so
        B's worst endpoint moves from +5.0 ps to about -39 ps, on paths where
@@ -199,8 +203,9 @@ changed for each.
        chosen, with the reach of Vt swaps on each class. Instances touched
        count across B's and C's rounds. Gates and buffers may be copied,
        registers never.
-     - The 833 ps picture (run 23) and each round's touched count
-       (``c-check-held``)
+     - The 833 ps picture by class (run 23); round 1's touched count over
+       B and C, 1,486 (1.02%), by ``c-check-held`` (run 24), and no
+       register swapped or copied (``frozen`` clock tree unchanged, run 25)
    * - 20
      - Hold read +5.0 ps at the fast corner before rerouting and +3.2 ps in
        sign-off after it (run 14). A pin-moving change accepted at 5 ps can
@@ -210,8 +215,9 @@ changed for each.
      - Swaps keep 6 ps and pin-moving changes 8 ps of hold at the fast
        corner. Hold is timed in ``func`` and ``shift`` after each round, and
        a change that leaves an endpoint below the target is backed out.
-     - Hold in both modes at the fast corner in each round's report and
-       sign-off
+     - Hold in ``func`` and ``shift`` at the fast corner in round 1's
+       report (+6.7 ps, none backed out, run 24) and in its sign-off
+       (+6.7 ps, run 25); round 1 moved no pin and routed nothing
    * - 21
      - The post-route route closed 401 opened nets with about 92 moved
        neighbours in five of its six passes, at 42.5 GB in pass 1. A change
@@ -219,7 +225,9 @@ changed for each.
      - low
      - Pin-moving changes are kept to about 400 opened nets, and the moved
        neighbours are counted apart.
-     - Each round's record of nets opened and moved
+     - Round 1's record: 0 nets opened, 0 moved (run 24), and the
+       ``frozen`` check's 0 nets rerouted (run 25). No pin-moving round was
+       needed, so the bound of about 400 nets was not put to the test
    * - 22
      - The integration notes give the top level B's 1.97% of the shared 3%
        drop budget. C at about 2.1% leaves 0.9%, so a top level built to the
@@ -227,5 +235,6 @@ changed for each.
      - low
      - The integration notes give C's measured drop and the top level's
        allowance for it.
-     - Revision C's sign-off ``ir`` figure and the revision C section of the
-       integration notes
+     - Revision C's sign-off ``ir`` figure, 2.03% (VDD) and 1.95% (VSS)
+       (run 25), and the drop table and revision C section of the
+       integration notes, which leave the top level 0.97% and 1.05%

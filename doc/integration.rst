@@ -7,7 +7,9 @@ wideband carrier, and each works alone with its own sample streams, register
 port and resets. Two revisions are delivered on one outline, pin placement
 and power grid: revision A, the base at 1.10 GHz, and revision B, which
 reaches 1.14 GHz by a timing ECO on revision A's routed database. Revision
-C, a 1.20 GHz speed grade by timing ECO on revision B, is in development.
+C, a 1.20 GHz speed grade by timing ECO on revision B, is signed off
+(run 25) and is to be delivered with release 1.1, whose release build has
+not been run.
 
 Positions below are in um from the block's lower left corner, in orientation
 R0, and are taken from the frozen base's database (run 20).
@@ -152,22 +154,36 @@ own drop up to the straps must stay within what the block leaves.
    :header-rows: 1
 
    * - Rail
-     - Block (sign-off, run 20)
+     - Revision A (run 20)
+     - Left to the top level
+     - Revision B (run 21)
+     - Left to the top level
+     - Revision C (run 25)
      - Left to the top level
    * - VDD
      - 1.92% (13.5 mV)
      - 1.08%
+     - 1.97% (13.8 mV)
+     - 1.03%
+     - 2.03% (14.2 mV)
+     - 0.97%
    * - VSS
      - 1.85%
      - 1.15%
+     - 1.89% (13.2 mV)
+     - 1.11%
+     - 1.95% (13.6 mV)
+     - 1.05%
 
-Sign-off of revision A took these figures at the workload's 191.8 mW, with
-the worst point at ``u_ifft.u_dl1``. The project's early estimate at global
-route, which uses the specification's memory power and a default activity,
-reads 2.80% (VDD) and 2.98% (VSS) on the same grid (run 20). Revision B's
-SLVT cells leak more: its sign-off reads 1.97% (VDD) and 1.89% (VSS) at the workload's 196.2 mW (run 21), so the top
-level should budget for revision B's figure. The block contains no decap
-cells, and dynamic drop has not been analysed.
+Each revision's sign-off took these figures at its workload power: 191.8 mW
+for revision A, 196.2 mW for revision B and 202.8 mW for revision C, with
+the worst point at ``u_ifft.u_dl1`` in all three. The drop grows with the
+clock and with the SLVT cells' leakage, so a top level must budget for the
+revision it takes: one built to revision B's allowance exceeds 3% with
+revision C by 0.06 points on each rail. The project's early estimate at
+global route, which uses the specification's memory power and a default
+activity, reads 2.80% (VDD) and 2.98% (VSS) on the same grid (run 20). The
+block contains no decap cells, and dynamic drop has not been analysed.
 
 Clocks and port timing
 ----------------------
@@ -598,6 +614,9 @@ cell, so no wire changed (run 21).
    * - SLVT cells
      - 907 of 145,835 (0.6%)
      - run 21
+   * - Power (workload, typical corner)
+     - 196.2 mW: 118.9 mW internal, 10.7 mW switching and 2.6 mW leakage from Liberty, and 64.0 mW of memory power that the specification states and Liberty lacks; by group 18.5 mW clock, 20.2 mW registers, 5.1 mW logic, 152.5 mW macros
+     - run 25
    * - Static drop
      - 1.97% (VDD) and 1.89% (VSS) at the workload's 196.2 mW
      - run 21
@@ -613,27 +632,65 @@ Revision C
 
 Revision C is the 1.20 GHz speed grade, a timing ECO on revision B's routed
 database under the same rules, with its own configuration
-(``signoff/fde_c.toml``). It is in development and is not signed off, so
-none of its views is delivered. For the top level it differs from revision
-B only in ``clk_core`` at 833 ps in ``func`` and the port budgets that
-follow the period (333 ps on the inputs and 375 ps on the outputs, in the
-table under Clocks and port timing). The outline, pins, supply grid, clock
-tree, register map, latency in cycles and the ``shift`` mode are those of
-revisions A and B.
+(``signoff/fde_c.toml``). For the top level it differs from revision B only
+in ``clk_core`` at 833 ps in ``func``, the port budgets that follow the
+period (333 ps on the inputs and 375 ps on the outputs, in the table under
+Clocks and port timing), its power and its drop. The outline, pins, supply
+grid, clock tree, register map, latency in cycles and the ``shift`` mode
+are those of revisions A and B, and its views are written from its own
+database (``make views-c``, under ``build/views/c``).
 
 Revision B's database fails 833 ps at 469 endpoints by up to 39.0 ps
 (run 23), all of them register to register inside the block. Round 1 of
 revision C swaps 1,346 cells from LVT to SLVT and moves no cell, so no wire
-changed, and the round's own report reads +5.0 ps of setup at the slow
-corner and +6.7 ps of hold at the fast corner in ``func`` and ``shift``
-(run 24). The sign-off command's ``slack`` check, run alone, reads the
-same: +5.0 ps of setup at the slow corner and +6.7 ps of hold at the fast
-corner. The rest of its sign-off has not been run. Its bench passes on the RTL at 833 ps with the same
-latencies as revisions A and B (2,185, 2,697 and 3,209 cycles at P = 2, 3
-and 4).
+changed (run 24). Its full sign-off passed every check in run 25, which
+wrote its figures to the record; no release holds it yet.
 
-Its power and static drop have not been measured. Scaled from revision B
-by the clock alone, power would be about 207 mW and the drop about 2.1%,
-which would leave the top level about 0.9% of the shared 3%, against 1.03%
-beside revision B. A top level that is to take revision C must budget for
-its measured drop once its sign-off gives it.
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+     - Run
+   * - Sign-off
+     - every check passed (29), figures recorded
+     - run 25
+   * - Setup slack in ``func`` (833 ps)
+     - +5.0 ps (slow), +203.5 ps (typical), +250.4 ps (fast), TNS 0; ``shift`` +4,479.4 ps
+     - run 25
+   * - Hold slack in ``func`` and ``shift``
+     - +14.4 ps (slow), +8.7 ps (typical), +6.7 ps (fast)
+     - run 25
+   * - Clocks
+     - latency 411.9 ps, skew 103.6 ps, port skew 18.0 ps (slow, ``shift``; 12.8 ps in ``func``), clock-pin slew 45.2 ps (typical), as revision B
+     - run 25
+   * - Instances touched over B's and C's rounds
+     - 1,486 of 145,853 (1.02%), all Vt swaps
+     - run 24
+   * - SLVT cells
+     - 2,253 of 145,835 (1.5%)
+     - run 24
+   * - Power (workload, typical corner)
+     - 202.8 mW: 125.1 mW internal, 11.2 mW switching and 2.6 mW leakage from Liberty, and 64.0 mW of memory power that the specification states and Liberty lacks; by group 19.4 mW clock, 21.2 mW registers, 5.2 mW logic, 157.1 mW macros
+     - run 25
+   * - Static drop
+     - 2.03% (VDD, 14.2 mV) and 1.95% (VSS, 13.6 mV), worst at ``u_ifft.u_dl1``
+     - run 25
+   * - Latency at P = 2, 3, 4 (bench clock 833 ps)
+     - 2,185 / 2,697 / 3,209 cycles, spread 0, on the RTL and by gate-level simulation of the final netlist from four initial states
+     - run 25
+   * - Hand-off views
+     - 506 Liberty arcs within 0.003 ps of flat timing at each corner (tolerance 2 ps); the check fails on an arc moved by 20 ps
+     - run 25
+
+The drop rises with the clock: 2.03% against revision B's 1.97% on VDD, so
+a top level that takes revision C has 0.97% (VDD) and 1.05% (VSS) of the
+shared 3% for its own drop up to the block's M9 straps, against 1.03% and
+1.11% beside revision B. A top level built to revision B's figures must be
+checked again against these.
+
+Its known limits: those of revision A, and its setup margin at the slow
+corner is +5.0 ps at 833 ps. The worst slew at the slow corner is 317.6 ps
+against the limit of 320 ps, on the same pin as in revision B.
+Paths through the memories rest on their typical-only timing views, and
+their power on the specification's figures, so both are estimates.

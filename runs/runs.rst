@@ -253,3 +253,12 @@ stage.
      -
      - 20,820
      - 24-c-round1.rst
+   * - Revision C signed off at 833 ps (SIGNOFF PASS, 30 checks, figures recorded); revision B's sign-off again for its power parts (SIGNOFF PASS, record compared); C's views written and checked; two sign-off runs side by side filled the machine and one was killed, so the release recipe runs them one at a time
+     - sign-off on extracted parasitics
+     - +5.0 (833 ps)
+     - 0.0
+     - +6.7
+     - 0
+     - 0
+     - 20,820
+     - 25-c-signoff.rst

@@ -1,8 +1,8 @@
 #!/bin/bash
 # The sign-off part of make signoff, once the base's stream and picture exist.
 #
-# A sign-off run's process tree holds 17 to 27 GB for most of its 48 minutes. Two side by side filled the machine's
-# 49.5 GB (no swap) and the kernel killed one (run 25), so the sign-off runs go one at a time, A, B, C, each starting
+# A sign-off run holds the machine at 19 to 29 GB for most of its 48 minutes. Two side by side filled its 49.5 GB
+# (no swap) and the kernel killed one (run 25), so the sign-off runs go one at a time, A, B, C, each starting
 # as soon as the one before has ended and its own database is written. Beside them, one make at a time (two jobs at
 # most, about 5 GB each): B's round and stream, C's round and stream from B's database, then the own checks and
 # views of A, B and C. No route pass runs beside any of it.

@@ -7,7 +7,8 @@ estimated from pilot blocks, return through a 512-point IFFT, wait in a hold
 ring until the pilot phase estimates on both sides are known, and leave
 phase-corrected as 16-bit I/Q, one sample per cycle. It is one flat ASAP7
 block with 18 SRAM macros, for 1.10 GHz (550 Mbaud), with a later 1.14 GHz
-revision by timing ECO and a 1.20 GHz speed grade in development.
+revision by timing ECO and a 1.20 GHz speed grade, signed off and not yet
+in a release.
 
 <img src="runs/fde_layout.png" alt="routed layout, cells coloured by unit, worst setup path" width="640">
 
@@ -17,7 +18,8 @@ Three revisions share one outline, pin placement, power grid and register
 map. Revision A is the base at 1.10 GHz, built by the stages in `flow/`.
 Revision B reaches 1.14 GHz by a timing ECO (`eco/`) on revision A's routed
 database. Revision C, the 1.20 GHz speed grade, is a timing ECO on revision
-B's routed database. It is in development and not signed off.
+B's routed database. It is signed off (run 25) and is to be released in
+release 1.1, whose release run has not been made.
 
 **Release 1.0 is commit 4994ce8**, as `make signoff` built both revisions
 from a clean checkout of it in run 22 (runs/22-release.rst): SIGNOFF PASS
@@ -28,7 +30,7 @@ base's clean rebuild and netlist freeze, commit fa296c8) or run 21 (ECO
 round 1 on run 20's database), are those of release 1.0 too. Earlier runs
 are listed in runs/runs.rst. This README's figures of revisions A and B
 were written in the commit that added run 22's record, and those of
-revision C in the commit that added run 24's record.
+revision C in the commit that added run 25's record.
 
 ### Revision A: base, 1.10 GHz (signed off, frozen)
 
@@ -69,32 +71,30 @@ revision C in the commit that added run 24's record.
 Run 22 (release 1.0) rebuilt round 1 bit for bit from the rebuilt base, so
 run 21's figures above are release 1.0's.
 
-### Revision C: timing ECO, 1.20 GHz (in development, not signed off)
+### Revision C: timing ECO, 1.20 GHz (signed off, not yet released)
 
 Figures from run 23 (runs/23-picture-833.rst), which rebuilt revisions A
-and B bit for bit from commit 90a269d and timed B at 833 ps, and run 24
-(runs/24-c-round1.rst), round 1 of revision C with the scripts of the
-commit that added its record, timed by the round's own report on the flow's
-extraction and by the sign-off command's `slack` check alone. No full
-sign-off run of `fde-c` has been made.
+and B bit for bit from commit 90a269d and timed B at 833 ps, run 24
+(runs/24-c-round1.rst), round 1 of revision C, and run 25
+(runs/25-c-signoff.rst), the full sign-off of that round's database, which
+wrote `fde-c`'s rows in `runs/signoff.csv`.
 
 | Target | Specification | Result | Run |
 | --- | --- | --- | --- |
-| Sign-off | SIGNOFF PASS with `signoff/fde_c.toml` | not run in full; `--only slack` passes its 42 items (SIGNOFF PARTIAL) | run 24 |
-| Core clock | 1.20 GHz (833 ps), 27.3 ps setup uncertainty, port budgets 40% / 45% | revision B at 833 ps before any round of C: 469 endpoints fail at the slow corner, WNS -39.0 ps, TNS -10,079.8 ps, all register to register; fast corner +239.2 ps | run 23 |
-| Reach of Vt swaps | | 4,393 logic cells of the failing paths in SLVT, swapped until no failing path holds an LVT cell, close every class with +1.0 ps at the worst endpoint and fast-corner hold unchanged at +6.7 ps; with B's 140 swaps, 4,533 instances (3.1%) | run 23 |
-| Round 1 | Vt swaps, hold kept at 6 ps at the fast corner, backed out in `shift` under 6 ps | 1,346 LVT-to-SLVT swaps (1,205 single, 141 on 20 whole paths), no net opened or moved: sign-off `slack` reads setup +5.0 ps (slow), +203.5 ps (typical), +250.4 ps (fast), TNS 0 in `func` at 833 ps; `shift` +4,479.4 ps | run 24 |
-| Hold | 5 ps beyond 8 ps at the fast corner, `func` and `shift` | +14.4 ps (slow), +8.7 ps (typical), +6.7 ps (fast) in `func` and `shift` (sign-off `slack`) | run 24 |
-| Latency | constant, at most 3,232 cycles | 2,185 / 2,697 / 3,209 cycles at P = 2 / 3 / 4, spread 0, bench clock 833 ps, on the RTL; the netlist's gate-level runs wait for sign-off | run 23 |
-| Instances touched | at most 4% of the frozen netlist's instances over B's and C's rounds (5,834) | 1,486 of 145,853 (1.02%): B's 140 and C's 1,346 swaps, none added, removed or moved (`c-check-held`) | run 24 |
+| Sign-off | SIGNOFF PASS with `signoff/fde_c.toml` | SIGNOFF PASS, 30 checks passed, `lock` and `record` compared (not yet with `--release`); the first run, with `--record`, wrote the figures; every own check and its views pass | run 25 |
+| Core clock | 1.20 GHz (833 ps), 27.3 ps setup uncertainty, port budgets 40% / 45% | setup +5.0 ps (slow), +203.5 ps (typical), +250.4 ps (fast), TNS 0 in `func` at 833 ps; `shift` +4,479.4 ps | run 25 |
+| Hold | 5 ps beyond 8 ps at the fast corner, `func` and `shift` | +14.4 ps (slow), +8.7 ps (typical), +6.7 ps (fast) in `func` and `shift` | run 25 |
+| Picture at 833 ps | by path class, before any round | revision B fails at 469 endpoints, WNS -39.0 ps, TNS -10,079.8 ps, all register to register; 4,393 logic swaps to SLVT would close every class (+1.0 ps) | run 23 |
+| Round 1 | Vt swaps first; hold kept at 6 ps at the fast corner, backed out in `shift` under 6 ps | 1,346 LVT-to-SLVT swaps (1,205 single, 141 on 20 whole paths), no net opened or moved, none backed out | run 24 |
+| Equivalence | proved against revision B's netlist and the RTL | 70 outputs, 20,625 registers (next state, clock, reset) and 2,052 macro inputs proved equal to B's netlist; `rtl` proof passes | run 25 |
+| Frozen | logic, ports, pins, pin order, outline, clock tree, M8/V8/M9 as revision B | `frozen` passes: 1,346 cells resized, 0 added, removed or moved, 0 nets rerouted | run 25 |
+| Latency | constant, at most 3,232 cycles | 2,185 / 2,697 / 3,209 cycles at P = 2 / 3 / 4, spread 0, bench clock 833 ps, on the RTL and by gate-level simulation of the final netlist from four initial states | run 25 |
+| Instances touched | at most 4% of the frozen netlist's instances over B's and C's rounds (5,834) | 1,486 of 145,853 (1.02%): B's 140 and C's 1,346 swaps (`c-check-held`) | run 24 |
 | SLVT share | at most 32% of cells | 1.5% (2,253 of 145,835) | run 24 |
-| Power and drop | 3% per rail, share left to the top level | not measured | |
-| Hand-off views | Liberty within 2 ps of flat timing | not written | |
-
-Revision C's round 1 meets 833 ps with Vt swaps alone, so its part of the
-release recipe is a Vt-only round. The full sign-off run, which also gives
-equivalence, power, drop and the gate-level latency at 833 ps, is the next
-step.
+| Power | recorded with its parts | 202.8 mW: 125.1 internal, 11.2 switching, 2.6 leakage, 64.0 stated memory power; 19.4 of it in the clock tree (revision B: 196.2 mW, 118.9 / 10.7 / 2.6 / 64.0, clock 18.5) | run 25 |
+| Static IR drop | 3% per rail, shared with the top level | 2.03% (VDD) and 1.95% (VSS), leaving the top level 0.97% and 1.05% (revision B: 1.97% and 1.89%) | run 25 |
+| Hand-off views | Liberty within 2 ps of flat timing | `make views-c` and `check-views-c` pass: 506 arcs within 0.003 ps at each corner; the check fails on an arc moved by 20 ps | run 25 |
+| Release | `make signoff` from a clean checkout, about 7 hours | not run yet (release 1.1) | |
 
 ## Status
 
@@ -108,20 +108,18 @@ in the project's folder (run 22, runs/22-release.rst), ran without a stop in
 and every own check of both revisions, both revisions' views and their
 check passed.
 
-Revision C is not signed off and not part of any release. Its sign-off
-configuration (`signoff/fde_c.toml`, name `fde-c`), its SDC at 833 ps and its
-own checks and views are in place, and its bench passes on the RTL at
-833 ps (also in CI). Run 23 timed revision B at 833 ps: 469 endpoints fail
-by up to 39.0 ps. Round 1 of revision C (run 24) closes them with 1,346
-Vt swaps and no net opened, reaching +5.0 ps of setup at the slow corner
-and keeping +6.7 ps of hold at the fast corner in both modes on the flow's
-extraction, which the sign-off command's `slack` check confirms on its
-own, with 1.02% of the instances touched over B's and C's rounds.
-Its single-swap ranking stalled at 23 endpoints, because it refuses swaps
-that load other branches of their driver, and passes that swap a whole
-path's cells together cleared them. The round has not been through
-sign-off. `signoff/pending` lists `fde-c`'s missing record; nothing of
-revisions A and B is open.
+Revision C is signed off and not yet part of a release. Run 25 signed off
+round 1 of revision C (run 24's database) with `signoff/fde_c.toml`:
+SIGNOFF PASS with 30 checks passed, after a first run with `--record`
+wrote its figures to `runs/signoff.csv`. Run 23 timed revision B at 833 ps: 469 endpoints fail
+by up to 39.0 ps. Round 1 closes them with 1,346 Vt swaps and no net
+opened, reaching +5.0 ps of setup at the slow corner and keeping +6.7 ps
+of hold at the fast corner in both modes, with 1.02% of the instances
+touched over B's and C's rounds. Its single-swap ranking stalled at 23
+endpoints, because it refuses swaps that load other branches of their
+driver, and passes that swap a whole path's cells together cleared them.
+Revision C's own checks and views pass (runs 24 and 25). Release 1.1, the
+clean build of A, B and C, has not been run. `signoff/pending` is empty.
 
 **Netlist freeze.** The base's final routed database and netlist as `make`
 builds them from the RTL and flow files of commit fa296c8
@@ -146,20 +144,22 @@ compared both configurations with those rows.
 
 Open, with their reasons:
 
-- Revision C: round 1 meets 833 ps (run 24, round's report and sign-off
-  `slack` alone), but `fde-c` has not been signed off in full, its figures are not recorded, its views
-  are not written and no release holds it. Its power and drop come with its
-  sign-off run, and B's power parts (leakage, switching, internal, clock)
-  with the next sign-off run of B.
+- Release 1.1: `make signoff` from a clean checkout, building and signing
+  off A, B and C with `--release`, has not been run; it needs a session of
+  its own. Until it has passed, revision C is signed off on run 24's
+  database but not released.
 - Wall time of `make signoff`: 6 h 41 min 26 s for A and B in run 22
-  (about 5 h 35 min at run 20's speed, which run 23's stages matched), against
-  the aim of about 7 hours for A, B and C on run 22's machine. The recipe
-  now builds C's round beside the sign-off runs of A and B and runs A's and
-  B's own checks beside C's sign-off (`scripts/release.sh`); it has not
-  run from a clean checkout yet.
+  (about 5 h 35 min at run 20's speed, which run 23's stages matched),
+  against the aim of about 7 hours for A, B and C on run 22's machine. Two
+  sign-off runs side by side filled the machine's 49.5 GB and the kernel
+  killed one (run 25), so the recipe (`scripts/release.sh`) now runs the
+  three sign-off runs one after another, about 48 minutes each, with the
+  rounds of B and C and the own checks and views beside them. On run 23's
+  machine that gives an estimated 6 h 30 min; it has not run from a clean
+  checkout yet.
 - Routing memory: detailed route peaks at 46.7 GB and the post-route
   route's first pass at 42.1 GB (run 23; 46.0 and 42.5 GB in run 22),
-  above the 36 GB aimed at, on a machine of 47 GB without swap, so nothing
+  above the 36 GB aimed at, on a machine of 49.5 GB without swap, so nothing
   else may run beside them. Thread count and allocator were ruled out
   (runs/16-rebuild.rst).
 - Setup headroom of the base: +0.4 ps at the slow corner after the
@@ -175,10 +175,11 @@ Open, with their reasons:
 
 `make signoff` runs the three sign-off configurations and every own check
 of the three revisions, each as a target of its own (`make -k own-checks
-eco-checks check-views-base check-views-eco`, then `make -k c-checks
-check-views-c`), and fails if any of them does. Results of run 20 (base)
-and run 21 (ECO round 1); run 22 (release 1.0, whose recipe had no
-revision C) gave the same figures in every check:
+check-views-base`, `make -k eco-checks check-views-eco` and `make -k
+c-checks check-views-c`), and fails if any of them does. Results of run 20
+(base), run 21 (revision B) and runs 24 and 25 (revision C); run 22
+(release 1.0, whose recipe had no revision C) gave the same figures in
+every check of A and B:
 
 | Check | Target | Result |
 | --- | --- | --- |
@@ -191,11 +192,13 @@ revision C) gave the same figures in every check:
 | Early static drop with the specification's macro power | `ir-estimate` | passes: 2.80% (VDD) and 2.98% (VSS) at global route, run 20 |
 | Macros and supply grid held, instances touched within 4% | `check-held` | passes: 18 macros and 288,114 grid shapes as in the base; 140 touched (0.10%), run 21 |
 | Hand-off views read back, Liberty port arcs against flat timing within 2 ps | `check-views` | passes for both revisions: 506 arcs within 0.003 ps at each corner, run 21 |
-| Revision C's own checks: held macros and grid with instances touched over B's and C's rounds, Vt mix, clock-pin slew at 833 ps, scan shift, utilization; its views | `c-checks`, `check-views-c` | not run yet: no round of revision C has been kept |
+| Revision C's own checks: held macros and grid with instances touched over B's and C's rounds, Vt mix, clock-pin slew at 833 ps, scan shift, utilization | `c-checks` | pass: 18 macros and 288,114 grid shapes held, 1,486 touched (1.02%); SLVT 1.5%; 0 pins over 60 ps, 52.8 ps worst; 16 chains, longest 1,352; 57.6% routed (run 24; scan shift again in run 25) |
+| Revision C's views | `check-views-c` | passes: 506 arcs within 0.003 ps at each corner, run 25 |
 
-`make check-freeze-fault`, `check-held-fault`, `check-views-shifted-base` and
-`check-views-shifted-eco` show those checks failing on a damaged copy
-(runs 20 and 21).
+`make check-freeze-fault`, `check-held-fault`, `c-check-held-fault`,
+`check-views-shifted-base`, `check-views-shifted-eco` and
+`check-views-shifted-c` show those checks failing on a damaged copy
+(runs 20, 21, 24 and 25).
 
 `make ci` also runs the floorplan check on the globally placed database, and
 `make check-hold-ring` proves the hold ring's read index bound (see
@@ -264,9 +267,9 @@ because the bench may not reach inside the design.
 | `constraints/` | SDC for the `func` and `shift` modes |
 | `flow/` | Synthesis, floorplan, power grid, placement, scan, clock tree and routing stages |
 | `scripts/` | Checks of what the sign-off command does not measure |
-| `eco/` | Timing ECO rounds for 1.14 GHz, their report and their own check |
-| `views/` | Hand-off views of both revisions |
-| `signoff/` | Sign-off configurations of both revisions, locked limits and open items |
+| `eco/` | Timing ECO rounds for 1.14 GHz (revision B) and 1.20 GHz (revision C), their reports and their own checks |
+| `views/` | Hand-off views of the three revisions |
+| `signoff/` | Sign-off configurations of the three revisions, locked limits and open items |
 | `runs/` | Run table, run records and report excerpts |
 
 ## Use
@@ -287,24 +290,27 @@ the content of its inputs changes. Every stage appends its wall time and peak
 memory to `build/flow/stage_times.txt`. The sign-off command and the own
 checks read the post-route database (`build/flow/7_eco`).
 `make signoff` builds the three revisions from RTL to GDS and signs them off
-(`scripts/release.sh`): the base's stages, then its sign-off with
-`signoff/fde.toml --release` in the background while B's round is built
-from the base's routed database, B's sign-off with `signoff/fde_eco.toml
---release` beside it while C's rounds are built from B's database, and C's
-sign-off with `signoff/fde_c.toml --release` as soon as A's or B's has
-ended, so that at most two sign-off runs overlap and none overlaps a route
-pass. A's and B's own checks and views run beside C's sign-off, and C's
-after it. The recipe samples the machine's memory in use and each sign-off
-run's process tree every 10 s (`scripts/memory_log.py`,
-`build/release/memory.txt`). The largest processes measured so far are
-detailed route at 46.7 GB and the post-route route's first pass at
-42.1 GB (run 23), and a sign-off run at 22.4 GB (run 21). Run 22 built A
-and B with the recipe of release 1.0 in 6 h 41 min 26 s, the stages up to
-global route taking 55 min 49 s, detailed route 88 min 17 s, the post-route
-stage 2 h 35 min and the two sign-off runs with B's round and then the own
-checks and views 1 h 28 min. Run 23 built A to its post-route database
-and B's round and stream in 4 h 12 min, stages that took about 5 h 25 min
-in run 22 (runs/23-picture-833.rst).
+(`scripts/release.sh`): the base's stages, then the three sign-off runs
+one at a time, each with `--release` and as soon as the one before has
+ended and its database is written (`signoff/fde.toml`, `fde_eco.toml`,
+`fde_c.toml`). Beside them, one `make` at a time with at most two jobs,
+run B's round and stream from the base's routed database, C's round and
+stream from B's, and then the own checks and views of A, B and C. No
+route pass runs beside any sign-off run. The recipe samples the machine's
+memory in use and each sign-off run's process tree every 10 s
+(`scripts/memory_log.py`, `build/release/memory.txt`). Measured peaks, in
+GB of 10^6 kB on a machine of 49.5 GB (48,327 MiB) without swap: detailed
+route 46.7 GB and the post-route route's first pass 42.1 GB (largest
+process, run 23); one sign-off run alone 28.9 GB on the machine, with its
+largest process at 19.0 to 22.4 GB (runs 21 and 25); two sign-off runs
+side by side 49.5 GB, the whole machine, when the kernel killed one of
+them (run 25). Run 22
+built A and B with the recipe of release 1.0 in 6 h 41 min 26 s, the
+stages up to global route taking 55 min 49 s, detailed route 88 min 17 s,
+the post-route stage 2 h 35 min and the two sign-off runs with B's round
+and then the own checks and views 1 h 28 min. Run 23 built A to its
+post-route database and B's round and stream in 4 h 12 min, stages that
+took about 5 h 25 min in run 22 (runs/23-picture-833.rst).
 `make signoff-eco` signs off revision B alone and `make signoff-c`
 revision C alone.
 
