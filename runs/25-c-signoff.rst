@@ -3,8 +3,9 @@ Run 25: revision C signed off at 833 ps, revision B's power, and two sign-off ru
 
 The full sign-off of revision C's round 1 (run 24's database, unchanged),
 a sign-off run of revision B for its power parts, revision C's views, and
-a measurement of two sign-off runs side by side. The databases of
-revisions B and C are those of runs 23 and 24; nothing was rebuilt. The
+a measurement of two sign-off runs side by side. The sign-off runs
+read revision B's and C's databases of runs 23 and 24; round 1 was rebuilt
+only afterwards (step 7), bit for bit. The
 configurations, scripts and constraints are those of the commit that added
 this record, apart from ``scripts/release.sh`` and the summary's unit in
 ``scripts/memory_log.py``, which this run's memory figures changed and
@@ -34,6 +35,9 @@ no swap), each sign-off run at ``-j 7`` and timed by GNU time:
 6. ``signoff run signoff/fde_c.toml -j 7 --out build/signoff/c_solo``, alone
    on the machine, to measure one sign-off run's memory, since step 4's
    figures are not those of a run alone (below).
+7. ``make c-rounds c-gds``, alone, which ran round 1 again with the
+   scripts of this commit (``eco/c_round1.tcl`` changed after run 24 in its
+   closing count only), after run 24's files had been set aside.
 
 Nine minutes into step 4, after step 5, ``scripts/release.sh`` was started
 by mistake in the project's folder and stopped after 30 minutes. It ran
@@ -219,6 +223,17 @@ beside them, one ``make`` at a time with two jobs at most. Of the own
 checks, only the scan-shift check was measured alone: 3.2 GB in 4 min 53 s;
 the view steps peaked at 4.9 GB. By these figures the machine stays under an estimated 39 GB
 beside a sign-off run. The release run itself has not been made.
+
+Round 1 rebuilt
+---------------
+
+Step 7 took 36 min 00 s (round 30 min 54 s at 4 threads, peak 5.0 GB;
+report 4 min 36 s; stream 25 s). Its database, DEF, netlist and timing
+report are bit for bit run 24's (md5), so every figure above holds for the
+release recipe's round. The SPEF differs only in its ``*DATE`` line, and
+the stream in 1,560 bytes, with the same 197 cells and the same shapes by
+KLayout's layout comparison. The round's closing line now reads 2,253 SLVT
+cells without fill, taps and decaps, as the Vt-mix check counts.
 
 Memory figures here are in GB of 10^6 kB, as GNU time and
 ``/proc/meminfo`` give kB; the machine's 48,327 MiB are 49.5 GB.

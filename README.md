@@ -85,7 +85,7 @@ wrote `fde-c`'s rows in `runs/signoff.csv`.
 | Core clock | 1.20 GHz (833 ps), 27.3 ps setup uncertainty, port budgets 40% / 45% | setup +5.0 ps (slow), +203.5 ps (typical), +250.4 ps (fast), TNS 0 in `func` at 833 ps; `shift` +4,479.4 ps | run 25 |
 | Hold | 5 ps beyond 8 ps at the fast corner, `func` and `shift` | +14.4 ps (slow), +8.7 ps (typical), +6.7 ps (fast) in `func` and `shift` | run 25 |
 | Picture at 833 ps | by path class, before any round | revision B fails at 469 endpoints, WNS -39.0 ps, TNS -10,079.8 ps, all register to register; 4,393 logic swaps to SLVT would close every class (+1.0 ps) | run 23 |
-| Round 1 | Vt swaps first; hold kept at 6 ps at the fast corner, backed out in `shift` under 6 ps | 1,346 LVT-to-SLVT swaps (1,205 single, 141 on 20 whole paths), no net opened or moved, none backed out | run 24 |
+| Round 1 | Vt swaps first; hold kept at 6 ps at the fast corner, backed out in `shift` under 6 ps | 1,346 LVT-to-SLVT swaps (1,205 single, 141 on 20 whole paths), no net opened or moved, none backed out; rebuilt bit for bit with this commit's scripts (database, DEF, netlist) | runs 24, 25 |
 | Equivalence | proved against revision B's netlist and the RTL | 70 outputs, 20,625 registers (next state, clock, reset) and 2,052 macro inputs proved equal to B's netlist; `rtl` proof passes | run 25 |
 | Frozen | logic, ports, pins, pin order, outline, clock tree, M8/V8/M9 as revision B | `frozen` passes: 1,346 cells resized, 0 added, removed or moved, 0 nets rerouted | run 25 |
 | Latency | constant, at most 3,232 cycles | 2,185 / 2,697 / 3,209 cycles at P = 2 / 3 / 4, spread 0, bench clock 833 ps, on the RTL and by gate-level simulation of the final netlist from four initial states | run 25 |
