@@ -262,12 +262,12 @@ stage.
      - 0
      - 20,820
      - 25-c-signoff.rst
-   * - Release 1.1, first sitting: ``make signoff`` in a clean clone of commit 33cc514; every stage 1.1 to 1.7 times as slow as in run 23, so the recipe needs about 9 hours, more than a session; databases bit for bit as runs 20 to 23 as far as built; not finished
-     - full flow of revision A (in progress)
-     -
-     -
-     -
-     -
-     -
-     -
+   * - Release 1.1, first sitting: ``make signoff`` in a clean clone of commit 33cc514; every stage 1.1 to 1.7 times as slow as in run 23; revision A and B's and C's rounds bit for bit as runs 20 to 25, A's sign-off SIGNOFF PASS with ``--release``; B's and C's sign-off runs not finished in the session
+     - full flow, post-route route, B's and C's rounds, A's sign-off with ``--release``
+     - +0.4 (909 ps)
+     - 0.0
+     - +6.7
+     - 0
+     - 0 (sign-off)
+     - 20,820
      - 26-release.rst

@@ -94,7 +94,7 @@ wrote `fde-c`'s rows in `runs/signoff.csv`.
 | Power | recorded with its parts | 202.8 mW: 125.1 internal, 11.2 switching, 2.6 leakage, 64.0 stated memory power; 19.4 of it in the clock tree (revision B: 196.2 mW, 118.9 / 10.7 / 2.6 / 64.0, clock 18.5) | run 25 |
 | Static IR drop | 3% per rail, shared with the top level | 2.03% (VDD) and 1.95% (VSS), leaving the top level 0.97% and 1.05% (revision B: 1.97% and 1.89%) | run 25 |
 | Hand-off views | Liberty within 2 ps of flat timing | `make views-c` and `check-views-c` pass: 506 arcs within 0.003 ps at each corner; the check fails on an arc moved by 20 ps | run 25 |
-| Release | `make signoff` from a clean checkout, about 7 hours | not finished (release 1.1): started in a clean clone of 33cc514, whose stages ran 1.1 to 1.7 times as slowly as in run 23, about 9 hours for the recipe | run 26 |
+| Release | `make signoff` from a clean checkout, about 7 hours | not finished (release 1.1): in a clean clone of 33cc514 the stages ran 1.1 to 1.7 times as slowly as in run 23, and the session ended after revision A's SIGNOFF PASS with `--release` and B's and C's rounds (bit for bit), before B's and C's sign-off runs | run 26 |
 
 ## Status
 
@@ -119,7 +119,7 @@ touched over B's and C's rounds. Its single-swap ranking stalled at 23
 endpoints, because it refuses swaps that load other branches of their
 driver, and passes that swap a whole path's cells together cleared them.
 Revision C's own checks and views pass (runs 24 and 25). Release 1.1, the
-clean build of A, B and C, has not been run. `signoff/pending` is empty.
+clean build of A, B and C, has not finished (run 26, below). `signoff/pending` is empty.
 
 **Netlist freeze.** The base's final routed database and netlist as `make`
 builds them from the RTL and flow files of commit fa296c8
@@ -148,10 +148,13 @@ Open, with their reasons:
   off A, B and C with `--release`, has not finished. Run 26
   (runs/26-release.rst) started it in a clean clone of commit 33cc514 at
   the start of a session; the machine ran every stage 1.1 to 1.7 times as
-  slowly as in run 23, so the recipe needs about 9 hours there, more than
-  a session. Its databases agreed bit for bit with runs 20 to 23 as far as
-  they went. Until the release has passed, revision C is signed off on run
-  24's database but not released.
+  slowly as in run 23 (revision A's stages 5 h 55 min, its sign-off run 56
+  min), so the recipe needed about 8 h 45 min there, more than the
+  session. Before it was stopped it had rebuilt A's databases and B's and
+  C's rounds bit for bit as runs 20 to 25, and revision A's sign-off gave
+  SIGNOFF PASS with `--release`; B's and C's sign-off runs with
+  `--release` and the own checks did not finish. Until the release has
+  passed, revision C is signed off on run 24's database but not released.
 - Wall time of `make signoff`: 6 h 41 min 26 s for A and B in run 22
   (about 5 h 35 min at run 20's speed, which run 23's stages matched),
   against the aim of about 7 hours for A, B and C on run 22's machine. Two
