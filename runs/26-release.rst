@@ -150,9 +150,11 @@ Not finished
 ------------
 
 Revision B's sign-off run (``signoff/fde_eco.toml --release``) started
-after A's had ended; revision C's had not started, and the own checks and
-views of A, B and C were running in the side lane, when the run was
-stopped before the session's end (see the last section).
+as soon as A's had ended and gave ``SIGNOFF PASS fde-eco: 30 passed; not
+applicable: antenna, rebuilt, levels, faults`` (excerpts). Revision C's
+had not started, and the own checks and views of A, B and C had not all
+finished, when the run was stopped, by hand, just before the session's
+end (see the last section).
 
 Excerpts are in ``26-excerpts.txt``.
 

@@ -94,7 +94,7 @@ wrote `fde-c`'s rows in `runs/signoff.csv`.
 | Power | recorded with its parts | 202.8 mW: 125.1 internal, 11.2 switching, 2.6 leakage, 64.0 stated memory power; 19.4 of it in the clock tree (revision B: 196.2 mW, 118.9 / 10.7 / 2.6 / 64.0, clock 18.5) | run 25 |
 | Static IR drop | 3% per rail, shared with the top level | 2.03% (VDD) and 1.95% (VSS), leaving the top level 0.97% and 1.05% (revision B: 1.97% and 1.89%) | run 25 |
 | Hand-off views | Liberty within 2 ps of flat timing | `make views-c` and `check-views-c` pass: 506 arcs within 0.003 ps at each corner; the check fails on an arc moved by 20 ps | run 25 |
-| Release | `make signoff` from a clean checkout, about 7 hours | not finished (release 1.1): in a clean clone of 33cc514 the stages ran 1.1 to 1.7 times as slowly as in run 23, and the session ended after revision A's SIGNOFF PASS with `--release` and B's and C's rounds (bit for bit), before B's and C's sign-off runs | run 26 |
+| Release | `make signoff` from a clean checkout, about 7 hours | not finished (release 1.1): in a clean clone of 33cc514 the stages ran 1.1 to 1.7 times as slowly as in run 23, and the session ended after A's and B's SIGNOFF PASS with `--release` and C's round (bit for bit), before C's sign-off run | run 26 |
 
 ## Status
 
@@ -151,9 +151,9 @@ Open, with their reasons:
   slowly as in run 23 (revision A's stages 5 h 55 min, its sign-off run 56
   min), so the recipe needed about 8 h 45 min there, more than the
   session. Before it was stopped it had rebuilt A's databases and B's and
-  C's rounds bit for bit as runs 20 to 25, and revision A's sign-off gave
-  SIGNOFF PASS with `--release`; B's and C's sign-off runs with
-  `--release` and the own checks did not finish. Until the release has
+  C's rounds bit for bit as runs 20 to 25, and revision A's and B's sign-off runs gave
+  SIGNOFF PASS with `--release`; C's sign-off run with `--release` and
+  the own checks did not finish. Until the release has
   passed, revision C is signed off on run 24's database but not released.
 - Wall time of `make signoff`: 6 h 41 min 26 s for A and B in run 22
   (about 5 h 35 min at run 20's speed, which run 23's stages matched),
