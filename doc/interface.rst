@@ -300,12 +300,14 @@ Where requests meet
      - Outcome
    * - A REF access while a pilot block is being estimated
      - The access waits until the estimator has read the last bin of that
-       block. The block uses the old reference for every bin, and a write
-       takes effect from the next pilot block. A write acknowledged no later
-       than a pilot block's first FFT output cycle is used by that whole
-       block, and a read-modify-write overtaken by a pilot block is dropped
-       and done again after it. The wait is at most 1,030 ``clk_core``
-       cycles, when two pilot blocks follow each other back to back.
+       block, and the block uses the old reference for every bin. A write
+       acknowledged no later than a pilot block's first FFT output cycle is
+       used by that whole block, and one acknowledged later is used from the
+       next pilot block on. A write that a pilot block overtakes after its
+       word was read completes after that block, without reading the word
+       again, so the partner bin of a shared word is never overwritten. The
+       wait is at most 1,030 ``clk_core`` cycles for every legal input,
+       frames of one pilot block with gaps of one cycle included.
    * - Any access to a core-side target while the core is in reset or has
        not yet received the configuration again
      - It is not acknowledged until the configuration has been sent again

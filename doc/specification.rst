@@ -615,6 +615,10 @@ position, so bins k and k+256 (positions 2j and 2j+1) share word j.
 Every single-port memory works on one free-running cycle parity: reads on even
 cycles and writes on odd cycles, with one register of slip on each side, so
 a read and a write never meet on one port whatever the gaps between frames.
+The reference memory differs in its register-port accesses. A pilot block
+reads it on even cycles, and an access reads its word in any cycle that the
+block leaves free but writes it back, and is acknowledged, only in a cycle in
+which no pilot block is being read.
 
 Floorplan
 ---------

@@ -113,9 +113,18 @@ class FdeModel:
         self.symbols = pilot_symbols(cfg.uw, cfg.seed)
         self.trace = []
         self.slip_count = 0
+        self.reference_changes = {}
 
-    def run(self, blocks):
-        self.trace = self._equalize(self._accept(blocks))
+    def run(self, blocks, reference_changes=None):
+        """reference_changes maps an index in blocks to a reference written before that block is estimated"""
+        self.reference_changes = {
+            index: (check_range(ref_i, 16, "reference")[POSITION_BIN], check_range(ref_q, 16, "reference")[POSITION_BIN])
+            for index, (ref_i, ref_q) in (reference_changes or {}).items()
+        }
+        accepted = self._accept(blocks)
+        if not set(self.reference_changes) <= {index for index, _, _ in accepted}:
+            raise ValueError("a reference change is given for a block that is not accepted")
+        self.trace = self._equalize(accepted)
         self.slip_count = 0
         for frame in self._frames(self.trace):
             self._track(frame)
@@ -138,6 +147,8 @@ class FdeModel:
         accumulator = None
         trace = []
         for index, block, frame_start in accepted:
+            if index in self.reference_changes:
+                self.ref_i, self.ref_q = self.reference_changes[index]
             xi = check_range(block.i, 12, "input") << (cfg.W - 12)
             xq = check_range(block.q, 12, "input") << (cfg.W - 12)
             yi, yq = fft512(xi, xq, cfg.W)

@@ -31,7 +31,7 @@ module chan_est #(
   localparam int SCALE = 11;
   localparam int LATENCY = 14;
 
-  // cycle parity, reads on even cycles and writes on odd ones
+  // cycle parity, a pilot block reads the reference on odd cycles
   logic odd;
 
   always_ff @(posedge clk) begin
@@ -145,6 +145,7 @@ module chan_est #(
   typedef enum logic [1:0] {
     ACCESS_IDLE,
     ACCESS_READ,
+    ACCESS_HELD,
     ACCESS_RELEASE
   } access_state_t;
 
@@ -153,6 +154,7 @@ module chan_est #(
   logic [7:0]    access_word;
   logic          access_half;
   logic          access_issue;
+  logic          access_read_end;
   logic          access_done;
   logic          pilot_read;
   logic          ref_ce;
@@ -166,11 +168,12 @@ module chan_est #(
                         ref_bin[4], ref_bin[5], ref_bin[6], ref_bin[7]};
   assign access_half = ref_bin[8];
   assign pilot_read = take & odd;
-  assign access_issue = (access_state == ACCESS_IDLE) & ref_req & odd & ~take;
-  assign access_done = (access_state == ACCESS_READ) & (access_step == 2'd2) & ~pilot_start;
+  assign access_issue = (access_state == ACCESS_IDLE) & ref_req & ~pilot_read;
+  assign access_read_end = (access_state == ACCESS_READ) & (access_step == 2'd2);
+  assign access_done = (access_read_end | (access_state == ACCESS_HELD)) & ~take;
 
-  // a pilot block that starts before the write is issued would see part of the access, so
-  // the access is dropped and started again after the block has read the reference
+  // An access reads its word in a cycle that a pilot block leaves free, and its result and write
+  // wait until the block has read the last bin, so that the block sees only the old reference.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       access_state <= ACCESS_IDLE;
@@ -187,9 +190,14 @@ module chan_est #(
         end
         ACCESS_READ: begin
           access_step <= access_step + 2'd1;
-          if (pilot_start) begin
-            access_state <= ACCESS_IDLE;
-          end else if (access_done) begin
+          if (access_done) begin
+            access_state <= ACCESS_RELEASE;
+          end else if (access_read_end) begin
+            access_state <= ACCESS_HELD;
+          end
+        end
+        ACCESS_HELD: begin
+          if (access_done) begin
             access_state <= ACCESS_RELEASE;
           end
         end
@@ -203,7 +211,7 @@ module chan_est #(
   end
 
   always_ff @(posedge clk) begin
-    if (access_done) begin
+    if (access_read_end) begin
       ref_rdata <= access_half ? ref_word_q[63:32] : ref_word_q[31:0];
     end
   end
@@ -220,7 +228,12 @@ module chan_est #(
 
   always_ff @(posedge clk) begin
     ref_addr <= pilot_read ? position[8:1] : access_word;
-    ref_word_in <= access_half ? {ref_wdata, ref_word_q[31:0]} : {ref_word_q[63:32], ref_wdata};
+  end
+
+  always_ff @(posedge clk) begin
+    if (access_read_end) begin
+      ref_word_in <= access_half ? {ref_wdata, ref_word_q[31:0]} : {ref_word_q[63:32], ref_wdata};
+    end
   end
 
   sram_sp_256x64 u_ref (

@@ -9,6 +9,9 @@ module fde_tb;
   localparam int LATENCY_LIMIT = 3232;
   localparam real RESET_NS = 100.0;
   localparam real REG_PERIOD_NS = 10.0;
+  localparam real DRIVE_NS = 1.0;
+  localparam int ACCESS_REG_CYCLES = 11;
+  localparam int REF_WAIT_CYCLES = 1030;
 
   localparam logic [7:0] OP_END = 8'h00;
   localparam logic [7:0] OP_SETUP = 8'h01;
@@ -247,6 +250,11 @@ module fde_tb;
 
   // register port master
   bit master_busy = 1'b0;
+  realtime ack_fall_time = 0.0;
+
+  always @(negedge reg_ack)
+    ack_fall_time = $realtime;
+
   realtime master_time = -1.0;
   int core_reset_reg_edges = 0;
 
@@ -280,21 +288,30 @@ module fde_tb;
   // completed stays low when a register reset abandons the transfer
   task automatic register_access(input bit write, input logic [11:0] addr, input logic [31:0] data,
                                  input bit check, input logic [31:0] expected, input logic [31:0] mask,
-                                 input bit immediate, output bit completed, output logic [31:0] rdata);
+                                 input bit immediate, input bit bounded, output bit completed,
+                                 output logic [31:0] rdata);
     bit acked;
     bit in_reset;
     bit issued_in_reset;
+    realtime raised;
+    realtime limit;
     master_busy = 1'b1;
     issued_in_reset = !rst_core_n;
     completed = 1'b0;
     acked = 1'b0;
     rdata = '0;
-    if (!immediate && $realtime != master_time)
-      @(posedge clk_reg);
+    // the master drives its outputs a little after the edge, as a register would, so that no simulator
+    // lets the block sample them at that same edge
+    if (!immediate) begin
+      if ($realtime != master_time)
+        @(posedge clk_reg);
+      #(DRIVE_NS * 1ns);
+    end
     reg_req <= 1'b1;
     reg_write <= write;
     reg_addr <= addr;
     reg_wdata <= write ? data : 32'h0;
+    raised = $realtime;
 
     forever begin
       @(posedge clk_reg);
@@ -313,6 +330,8 @@ module fde_tb;
       end
     end
 
+    if (acked)
+      #(DRIVE_NS * 1ns);
     reg_req <= 1'b0;
     reg_write <= 1'b0;
     reg_addr <= '0;
@@ -326,6 +345,18 @@ module fde_tb;
       end
     end
 
+    // a reference access may wait for pilot blocks, but never longer than the stated bound
+    if (acked && bounded) begin
+      limit = ACCESS_REG_CYCLES * REG_PERIOD_NS + REF_WAIT_CYCLES * period_ns;
+      $display("access to 0x%03x took %0.1f ns from reg_req rising to reg_ack falling (bound %0.1f ns)", addr,
+               ack_fall_time - raised, limit);
+      if (ack_fall_time - raised > limit)
+        fail($sformatf("access to 0x%03x took %0.1f ns, over the bound of %0.1f ns", addr, ack_fall_time - raised,
+                       limit));
+    end
+    if (bounded && !acked)
+      fail($sformatf("bounded access to 0x%03x was not acknowledged", addr));
+
     if (acked && check && !write && ((rdata & mask) != (expected & mask)))
       fail($sformatf("read of 0x%03x returned 0x%08x, expected 0x%08x under mask 0x%08x",
                      addr, rdata, expected, mask));
@@ -335,13 +366,13 @@ module fde_tb;
 
   task automatic start_access(input bit write, input logic [11:0] addr, input logic [31:0] data,
                               input bit check, input logic [31:0] expected, input logic [31:0] mask,
-                              input bit immediate);
+                              input bit immediate, input bit bounded);
     master_busy = 1'b1;
     fork
       begin
         bit completed;
         logic [31:0] rdata;
-        register_access(write, addr, data, check, expected, mask, immediate, completed, rdata);
+        register_access(write, addr, data, check, expected, mask, immediate, bounded, completed, rdata);
       end
     join_none
   endtask
@@ -562,7 +593,7 @@ module fde_tb;
     bit completed;
     logic [31:0] rdata;
     for (int attempt = 0; attempt < 200; attempt++) begin
-      register_access(1'b0, addr, 32'h0, 1'b0, 32'h0, 32'h0, 1'b0, completed, rdata);
+      register_access(1'b0, addr, 32'h0, 1'b0, 32'h0, 32'h0, 1'b0, 1'b0, completed, rdata);
       if (completed && (rdata & mask) == (value & mask))
         return;
     end
@@ -576,9 +607,9 @@ module fde_tb;
     realtime begun;
     int length;
 
-    register_access(1'b1, addr, data, 1'b0, 32'h0, 32'h0, 1'b0, completed, rdata);
+    register_access(1'b1, addr, data, 1'b0, 32'h0, 32'h0, 1'b0, 1'b0, completed, rdata);
     begun = $realtime;
-    register_access(1'b1, addr, data, 1'b0, 32'h0, 32'h0, 1'b0, completed, rdata);
+    register_access(1'b1, addr, data, 1'b0, 32'h0, 32'h0, 1'b0, 1'b0, completed, rdata);
     length = int'(($realtime - begun) / REG_PERIOD_NS) + 1;
     $display("reset sweep %0b over %0d clk_reg cycles of a write to 0x%03x", which, length, addr);
 
@@ -586,7 +617,7 @@ module fde_tb;
       wait_master();
       @(posedge clk_reg);
       master_time = $realtime;
-      start_access(1'b1, addr, data + point, 1'b0, 32'h0, 32'h0, 1'b0);
+      start_access(1'b1, addr, data + point, 1'b0, 32'h0, 32'h0, 1'b0, 1'b0);
       repeat (point)
         @(posedge clk_reg);
       #(REG_PERIOD_NS / 3.0);
@@ -595,9 +626,9 @@ module fde_tb;
       release_resets(which);
       wait_master();
       if (which[1])
-        register_access(1'b0, addr, 32'h0, 1'b1, reset_value(addr), 32'hffffffff, 1'b0, completed, rdata);
+        register_access(1'b0, addr, 32'h0, 1'b1, reset_value(addr), 32'hffffffff, 1'b0, 1'b0, completed, rdata);
       else
-        register_access(1'b0, addr, 32'h0, 1'b1, data + point, 32'hffffffff, 1'b0, completed, rdata);
+        register_access(1'b0, addr, 32'h0, 1'b1, data + point, 32'hffffffff, 1'b0, 1'b0, completed, rdata);
       poll(ADDR_STATUS, 32'h100, 32'h100);
     end
   endtask
@@ -616,7 +647,7 @@ module fde_tb;
     #(RESET_NS);
     release_resets(2'b01);
     released = $realtime;
-    register_access(1'b0, ADDR_STATUS, 32'h0, 1'b1, status, 32'h107, 1'b1, completed, rdata);
+    register_access(1'b0, ADDR_STATUS, 32'h0, 1'b1, status, 32'h107, 1'b1, 1'b0, completed, rdata);
     length = int'(($realtime - released) / REG_PERIOD_NS) + 1;
     $display("resend sweep over %0d clk_reg cycles", length);
 
@@ -632,7 +663,7 @@ module fde_tb;
       release_resets(2'b01);
       send_block(id, 1'b1, 1'b0, 1'b1, gap);
       poll(ADDR_STATUS, 32'h100, 32'h100);
-      register_access(1'b0, ADDR_STATUS, 32'h0, 1'b1, status, 32'h107, 1'b0, completed, rdata);
+      register_access(1'b0, ADDR_STATUS, 32'h0, 1'b1, status, 32'h107, 1'b0, 1'b0, completed, rdata);
 
       // an accepted block would have to leave within the latency limit
       leave_by = input_cycle[id] + LATENCY_LIMIT + BLOCK;
@@ -711,15 +742,16 @@ module fde_tb;
         end
         OP_WRITE:
           if (command[32])
-            start_access(1'b1, command[55:44], command[31:0], 1'b0, 32'h0, 32'h0, 1'b0);
+            start_access(1'b1, command[55:44], command[31:0], 1'b0, 32'h0, 32'h0, 1'b0, command[35]);
           else
-            register_access(1'b1, command[55:44], command[31:0], 1'b0, 32'h0, 32'h0, 1'b0, completed, rdata);
+            register_access(1'b1, command[55:44], command[31:0], 1'b0, 32'h0, 32'h0, 1'b0, command[35], completed,
+                            rdata);
         OP_READ: begin
           if (command[32])
-            start_access(1'b0, command[55:44], 32'h0, command[33], command[31:0], mask, 1'b0);
+            start_access(1'b0, command[55:44], 32'h0, command[33], command[31:0], mask, 1'b0, command[35]);
           else
-            register_access(1'b0, command[55:44], 32'h0, command[33], command[31:0], mask, 1'b0, completed,
-                            rdata);
+            register_access(1'b0, command[55:44], 32'h0, command[33], command[31:0], mask, 1'b0, command[35],
+                            completed, rdata);
           mask = 32'hffffffff;
         end
         OP_MASK:
@@ -744,7 +776,7 @@ module fde_tb;
             pc++;
             wait_master();
             start_access(access[63:56] == OP_WRITE, access[55:44], access[31:0], access[33], access[31:0], mask,
-                         1'b1);
+                         1'b1, access[35]);
             mask = 32'hffffffff;
           end
         end

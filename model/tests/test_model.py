@@ -2,7 +2,7 @@ import numpy as np
 import pytest
 
 from model.cordic import TURN
-from model.fde_model import Block, pilot_samples, reference_words
+from model.fde_model import Block, FdeModel, pilot_samples, reference_words
 from model.tests.generator import AMPLITUDE, Link, constant_offset, default_config, regular, segment_errors
 
 
@@ -184,6 +184,25 @@ def test_average_restarts_at_frame_start():
     assert np.array_equal(ai, previous + ((hi - previous) >> 3))
     assert np.array_equal(trace[3].A[0], trace[3].Hls[0])
     assert np.array_equal(trace[3].A[1], trace[3].Hls[1])
+
+
+def test_reference_change_from_a_block():
+    link, blocks = _plain_blocks("pdpdp", [0] * 5)
+    changed = (link.ref_i.copy(), link.ref_q.copy())
+    changed[0][5:40] = -changed[0][5:40]
+    old = link.model()
+    old.run(blocks)
+    new = FdeModel(link.cfg, *changed)
+    new.run(blocks)
+    mixed = link.model()
+    mixed.run(blocks, reference_changes={2: changed})
+
+    for entry, expected in zip(mixed.trace, old.trace[:2] + new.trace[2:]):
+        if entry.pilot:
+            assert np.array_equal(entry.Hls[0], expected.Hls[0])
+    assert not np.array_equal(old.trace[2].Hls[0], new.trace[2].Hls[0])
+    with pytest.raises(ValueError):
+        link.model().run(blocks[:1] + [Block(blocks[1].i, blocks[1].q, False, 5)], reference_changes={1: changed})
 
 
 @pytest.mark.parametrize("amplitude", [AMPLITUDE, AMPLITUDE // 2])

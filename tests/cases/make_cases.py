@@ -145,11 +145,13 @@ class Case:
         return ids
 
     # model
-    def run(self, ids, cfg=None, ref=None):
+    def run(self, ids, cfg=None, ref=None, ref_from=None):
+        """ref_from is a block id and the reference that is written before that block is estimated"""
         cfg = cfg or self.cfg
         ref_i, ref_q = ref if ref is not None else (self.ref_i, self.ref_q)
         model = FdeModel(cfg, ref_i, ref_q)
-        outputs = model.run([self.blocks[n] for n in ids])
+        changes = {ids.index(ref_from[0]): ref_from[1]} if ref_from is not None else None
+        outputs = model.run([self.blocks[n] for n in ids], changes)
         result = {ids[entry.index]: block for entry, block in zip(model.trace, outputs)}
         result["slip_count"] = model.slip_count
         result["trace"] = {ids[entry.index]: entry for entry in model.trace}
@@ -189,20 +191,21 @@ class Case:
     def wait_drain(self):
         self.op(0x07, 0, 3300)
 
-    def write(self, name, value, index=0, nowait=False):
+    def write(self, name, value, index=0, nowait=False, bounded=False):
         address = ADDRESS[name] + index
-        self.op(0x10, (address << 44) | (nowait << 32) | (value & 0xFFFFFFFF), 150)
+        self.op(0x10, (address << 44) | (bounded << 35) | (nowait << 32) | (value & 0xFFFFFFFF), 150)
         if name in self.registers and 0x001 <= address <= 0x008:
             if name != "PILOT_SPACING" or 2 <= value <= 4:
                 self.registers[name] = value & {"PILOT_SPACING": 7, "AVG_SHIFT": 7, "SLIP_THRESHOLD": 0xFFFFFF,
                                                 "PILOT_SEED": 0x7FFF}.get(name, 0xFFFFFFFF)
 
-    def read(self, name, expected=None, index=0, mask=0xFFFFFFFF, nowait=False):
+    def read(self, name, expected=None, index=0, mask=0xFFFFFFFF, nowait=False, bounded=False):
         address = ADDRESS[name] + index
         if mask != 0xFFFFFFFF:
             self.op(0x12, mask)
         check = expected is not None
-        self.op(0x11, (address << 44) | (check << 33) | (nowait << 32) | ((expected or 0) & 0xFFFFFFFF), 150)
+        word = (address << 44) | (bounded << 35) | (check << 33) | (nowait << 32) | ((expected or 0) & 0xFFFFFFFF)
+        self.op(0x11, word, 150)
 
     def poll(self, name, value, mask):
         self.op(0x12, mask)
@@ -704,6 +707,12 @@ def case_collide(seed=11):
     third = case.frames(frame(7, 2, 400), channel)
     ids = first + second + third
 
+    # runs of frames of one pilot block each, with gaps of 1 to 4 cycles between them
+    gaps = [1, 2, 3, 1, 2, 3, 4, 1, 3]
+    orders = ([40] + gaps, [2] + gaps[::-1], [1] + gaps)
+    singles = [case.frames([(gap, True) for gap in order], channel) for order in orders]
+    single_ids = [n for run in singles for n in run]
+
     # the reference write in the last pilot of the first frame changes one strong bin
     changed = 37
     if case.ref_i[changed] == 0 and case.ref_q[changed] == 0:
@@ -717,6 +726,15 @@ def case_collide(seed=11):
     new = case.run(ids, ref=ref_new)
     new_alpha = case.run(ids, alpha_cfg, ref=ref_new)
     early = case.run(first + second, ref=ref_new)
+
+    # a second bin changes while the first of the one-block frames is estimated
+    waited = 77
+    ref_last = (ref_new[0].copy(), ref_new[1].copy())
+    ref_last[0][waited] = -(ref_last[0][waited] // 2) + 300
+    ref_last[1][waited] = ref_last[1][waited] // 2 - 200
+    late = case.run(ids + single_ids, alpha_cfg, ref=ref_new, ref_from=(singles[0][1], ref_last))
+    if np.array_equal(late[singles[0][2]].i, case.run(ids + single_ids, alpha_cfg, ref=ref_new)[singles[0][2]].i):
+        raise AssertionError("collide: the second reference change does not reach the third one-block frame")
 
     if np.array_equal(early[second[0]].i, old[second[0]].i):
         raise AssertionError("collide: the reference change does not reach the next frame's first pilot")
@@ -740,12 +758,27 @@ def case_collide(seed=11):
     case.write("AVG_SHIFT", 5)
     case.wait_drain()
 
+    # The write reaches the core in the middle of the first block's estimate, so that block keeps the old
+    # reference and the next one uses the new. Later accesses reach the core near the start of an estimate.
+    # Every one must be acknowledged within the stated wait.
+    case.send(single_ids, gap_first=40)
+    case.expect(late, single_ids)
+    case.wait_block(singles[0][0], 700)
+    case.write("REF", ref_word(*ref_last, waited), index=waited, bounded=True)
+    case.read("REF", ref_word(*ref_last, waited), index=waited, bounded=True)
+    for run, offset in ((singles[1], 495), (singles[2], 505)):
+        case.wait_block(run[0], offset)
+        case.read("REF", ref_word(*ref_last, waited + 1), index=waited + 1, bounded=True)
+        case.write("REF", ref_word(*ref_last, waited), index=waited, bounded=True)
+        case.read("REF", ref_word(*ref_last, waited), index=waited, bounded=True)
+    case.wait_drain()
+
     case.read("ID", ID_VALUE)
     case.read_configuration()
     case.read("STATUS", STATUS_READY | STATUS_WEIGHTS | 2, mask=0x307)
     case.read("SLIP_COUNT", 0)
-    for k in (0, changed, 255, 256, 511):
-        case.read("REF", ref_word(*ref_new, k), index=k)
+    for k in (0, changed, waited, 255, 256, waited + 256, 511):
+        case.read("REF", ref_word(*ref_last, k), index=k)
     for address in (0x009, 0x00F, 0x012, 0x7FF, 0xA00, 0xFFF):
         case.op(0x11, (address << 44) | (1 << 33), 150)
     case.write("ID", 0)
