@@ -404,10 +404,14 @@ In normal operation the top level must hold these conditions:
 - ``reg_write``, ``reg_addr`` and ``reg_wdata`` held with ``reg_req`` until
   ``reg_ack`` is high, as the interface specification, section Register
   port, describes.
-- A gap of at least L(P) cycles between frames, for a new pilot spacing to
+- A gap of at least L(P) - 1 cycles between frames, for a new pilot spacing to
   take effect.
 - An input level below about 0.18 of full scale rms per component, above
-  which the transforms saturate.
+  which the transforms saturate. A pilot block whose symbols are not
+  balanced can saturate the FFT below this level, and the reset unique word
+  and seed do at 1/4 of full scale. The software that computes the reference
+  spectrum must check that the pilot block passes the FFT without saturation
+  at the level used, and lower the level otherwise.
 
 Keep-outs and routing
 ---------------------
@@ -568,7 +572,7 @@ them.
 Its known limits:
 
 - Its setup margin at the slow corner is only +0.4 ps; the block meets
-  1.10 GHz with 27.3 ps of uncertainty (3% of the period plus 1 ps) and no
+  1.10 GHz with 27.3 ps of uncertainty (3% of the period, rounded up) and no
   more.
 - Sign-off finds no antenna rules in the kit, so antennas are not checked.
 - Flat timing with the top level, dynamic drop and timing in capture mode

@@ -189,10 +189,12 @@ until it sees ``reg_ack`` high. It then lowers ``reg_req``, and the block lowers
 ``reg_ack`` after it sees ``reg_req`` low. The master may raise ``reg_req``
 again once ``reg_ack`` is low. ``reg_rdata`` is valid while ``reg_ack`` is high
 after a read, and zero otherwise. Addresses are register numbers (one 32-bit
-register per address). From ``reg_req`` rising to ``reg_ack`` falling, an
-access takes 6 ``clk_reg`` cycles for a register-side target and 11 for a
-core-side target at the base clock, more while the core makes it wait as
-described below.
+register per address). Counting the ``clk_reg`` edge after which the master
+raises ``reg_req`` as edge 0, and with a master that lowers ``reg_req`` after
+the first edge at which it samples ``reg_ack`` high, ``reg_ack`` falls at edge
+5 for a register-side target, edge 6 for a read of a configuration register
+and edge 10 for any other core-side target at the base clock, later while the
+core makes it wait as described below.
 
 Registers
 ~~~~~~~~~
@@ -217,7 +219,8 @@ Registers
      - RW
      - 2
      - core
-     - [2:0] P. A write of a value outside 2 to 4 is acknowledged and ignored
+     - [2:0] P. A write whose bits [2:0] are outside 2 to 4 is acknowledged
+       and ignored
    * - 0x002
      - AVG_SHIFT
      - RW
@@ -265,8 +268,9 @@ Registers
      - R
      - (see below)
      - core
-     - [2:0] P in force, [8] ready (configuration loaded), [9] weights
-       present
+     - [2:0] P in force, [8] ready (configuration loaded), [9] a pilot
+       block's weights are in use (from the first block after the first
+       pilot block since the core reset)
    * - 0x011
      - SLIP_COUNT
      - R
@@ -319,8 +323,8 @@ Where requests meet
      - Acknowledged at once. The core applies it only when no accepted sample
        is in flight, and STATUS shows the spacing in force. Blocks go on
        being accepted under the old spacing meanwhile, so the input must
-       leave a gap of at least L(P) cycles between frames for the change to
-       take effect.
+       leave a gap of at least L(P) - 1 cycles between frames for the change
+       to take effect.
    * - ``rst_reg_n`` during a transfer
      - The transfer is abandoned without an acknowledge. The master must
        start it again after the reset.

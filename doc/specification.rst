@@ -140,7 +140,11 @@ Each 12-bit component is extended to W bits: ``x = in << (W - 12)``.
 
 The transforms have no headroom above full scale, so the input should stay
 below about 0.18 of full scale rms per component (QPSK at no more than 1/4 of
-full scale). Larger inputs saturate in the transforms.
+full scale). Larger inputs saturate in the transforms. A pilot block whose
+symbols are not balanced can saturate the FFT below this level, and the reset
+unique word and seed do at 1/4 of full scale. The software that computes the
+reference spectrum must check that the pilot block passes the FFT without
+saturation at the level used, and lower the level otherwise.
 
 Frame start
 ~~~~~~~~~~~
@@ -268,7 +272,7 @@ For every position of a pilot block the weight unit forms::
     e  = floor(log2 d)
     m  = d >> (e - 15)       if e >= 15
        = d << (15 - e)       otherwise                 (2^15 <= m < 2^16)
-    r  = floor(2^31 / m)                               (2^15 < r <= 2^16)
+    r  = floor(2^31 / m)                               (2^15 <= r <= 2^16)
     sh = e - 9
     PI =  Ah_I r,  PQ = -Ah_Q r
     WI = sat(rnd(PI, sh), 16)   if sh > 0,   sat(PI << -sh, 16) otherwise
@@ -386,9 +390,13 @@ The estimates are averaged without removing the carrier phase between pilots,
 so a residual offset of Delta per interval shrinks the average by
 ``2^-alpha / abs(1 - (1 - 2^-alpha) exp(-j Delta))``, and the output gain rises
 by the inverse (about 1.56 at alpha = 2 and 20 degrees per interval). The
-phase is not affected. A nonzero alpha is meant for residual offsets of a few
-degrees per interval, as left by the demodulator's carrier loop; with larger
-offsets alpha = 0 should be programmed.
+phase is not affected. The estimate assumes that the carrier turns little
+within a pilot block, so the residual offset must stay within a few degrees
+per interval whatever alpha, and alpha = 0 only removes the averaging loss.
+In the reference model, with a flat channel, no noise and alpha = 0, the
+offset adds an error vector of 5.9% of the symbol level to the equalized data
+at 10 degrees per interval and 53.9% at 90 degrees (P = 2), and 6.8% at 24
+degrees (P = 4), as ``python3 -m model.offset_error`` prints.
 
 Rotator
 ~~~~~~~
@@ -496,11 +504,12 @@ A core reset (`rst_core_n` alone):
   load-complete mark. The input stage accepts nothing until the mark has
   arrived, and then starts at the next pilot block, which starts a frame.
 
-A register reset (`rst_reg_n` alone) returns every register to its reset
-value, abandons any transfer in progress without acknowledging it, and then
-sends every configuration word (now the reset values) and the load-complete
-mark to the core, as after a core reset. The core keeps running and stays
-ready (its input keeps accepting blocks). The new words take effect as
+A register reset (`rst_reg_n` alone) returns every configuration register to
+its reset value, abandons any transfer in progress without acknowledging it,
+and then sends every configuration word (now the reset values) and the
+load-complete mark to the core, as after a core reset. The core keeps running
+and stays ready (its input keeps accepting blocks), and SLIP_COUNT, which the
+core holds, keeps its count. The new words take effect as
 described under "Configuration". Whether an abandoned REF write reaches the
 memory is not defined, so a REF write interrupted by a register reset must be
 repeated.
