@@ -81,7 +81,12 @@ ci-function-c:
 # The function checks and the flow share the machine, so they run side by side.
 ci:
 	python3 -m pytest -q model/tests
-	$(MAKE) -j 2 ci-function ci-function-c ci-flow check-hold-ring check-freeze check-freeze-fault
+	$(MAKE) -j 2 ci-function ci-function-c ci-flow check-hold-ring check-ref-port check-freeze check-freeze-fault
+
+# reference port of the channel estimator alone, every request cycle around pilot blocks with short gaps
+.PHONY: check-ref-port
+check-ref-port:
+	tests/unit/ref_port/run.sh
 
 # the hold ring's read index stays within its five entries for every pilot spacing the register file accepts
 check-hold-ring:
