@@ -238,3 +238,73 @@ changed for each.
      - Revision C's sign-off ``ir`` figure, 2.03% (VDD) and 1.95% (VSS)
        (run 25), and the drop table and revision C section of the
        integration notes, which leave the top level 0.97% and 1.05%
+
+Review of the reference port change
+-----------------------------------
+
+The estimator's reference port was changed so that an access overtaken by
+a pilot block keeps the word it has read and completes after the block,
+where before it was dropped and issued again. Frames of one pilot block with
+gaps of 1 to 4 cycles had dropped the access at every block, so a write
+waited for the whole run of frames. The change was reviewed in the same way,
+with the access started in every cycle around a pilot block's first and last
+sample, gaps of 1 to 8 cycles, both cycle parities, and a core reset in
+every state of the access. The review found no port collision, no block
+that used a mix of old and new reference, and no partner bin overwritten.
+It showed four faults, three of them in the documents.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 7 30 29
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - 23
+     - The interface gives the wait as at most 1,030 cycles without saying
+       what the design reaches. Its worst case is 517 cycles from the
+       request reaching the estimator to the acknowledge (one-block frames,
+       one-cycle gaps, a request 3 cycles before a block's last sample), so
+       a check at 1,030 would pass a change that held an access over two
+       blocks.
+     - low
+     - The interface keeps the bound of 1,030 cycles and gives the design's
+       own figures, 4 cycles with no pilot block in the way and at most
+       517.
+     - ``make check-ref-port`` (every access within 517 cycles, 4 with no
+       block in the way, and within the bound), and bench run ``collide``
+       (each REF access of its one-block frames within 11 ``clk_reg`` plus
+       1,030 ``clk_core`` cycles)
+   * - 24
+     - A REF write whose memory cycle falls in the first cycle of a core
+       reset reaches the memory, while its acknowledge is lost in the reset.
+       A pilot block after the reset can then use the new word before the
+       repeated transfer is acknowledged, against "a write is applied once".
+       The fault was there before the change.
+     - low
+     - The interface's row on a core reset during a transfer says so. The
+       repeat writes the same word, so no RTL change.
+     - ``make check-ref-port``: a core reset of 1 and 3 cycles starting in
+       every cycle of a write and of a read, with no pilot block in the way
+       and with the access held by one. A write was used before its
+       acknowledge only where the reset began in that acknowledge's cycle,
+       and every other bin, partner bins included, kept its value
+   * - 25
+     - The specification's reset section says that memory contents are
+       never read as valid data, but the reference spectrum is kept and
+       used after a core reset. The sentence was there before the change.
+     - low
+     - The sentence now says that the reference keeps its words and is used
+       after the reset.
+     - Bench run ``core_reset``, whose blocks after each reset are compared
+       with the model using the reference written before it
+   * - 26
+     - The RTL comment on the cycle parity counts the cycle in which a pilot
+       read is issued (odd), where the specification counts the memory's
+       cycle (even), and the new comment on the access is not in the team's
+       form.
+     - low
+     - Both comments corrected.
+     - The netlist freeze list; synthesis gives the same netlist

@@ -311,7 +311,11 @@ Where requests meet
        word was read completes after that block, without reading the word
        again, so the partner bin of a shared word is never overwritten. The
        wait is at most 1,030 ``clk_core`` cycles for every legal input,
-       frames of one pilot block with gaps of one cycle included.
+       frames of one pilot block with gaps of one cycle included. In this
+       design the estimator holds an access for one pilot block at most:
+       from the cycle in which the request reaches it to its acknowledge, an
+       access takes 4 ``clk_core`` cycles with no pilot block in the way and
+       at most 517 cycles.
    * - Any access to a core-side target while the core is in reset or has
        not yet received the configuration again
      - It is not acknowledged until the configuration has been sent again
@@ -330,8 +334,11 @@ Where requests meet
        start it again after the reset.
    * - ``rst_core_n`` during a transfer to the core
      - The transfer completes after the core leaves reset and has received
-       the configuration again. A write is applied once (writes are
-       idempotent, so a repeat after the reset changes nothing).
+       the configuration again. A write may reach its target both before
+       the reset and again after it, which changes nothing, since writes are
+       idempotent. A REF write whose memory cycle falls in the first cycle
+       of the reset is used by pilot blocks from then on, before its
+       transfer is acknowledged.
 
 Reset and start-up
 ------------------

@@ -496,8 +496,9 @@ A core reset (`rst_core_n` alone):
   queue, the weight bank selection (back to unit weights), the unwrap tracker,
   the rotator and the output flags. `out_valid` is low from the second
   `clk_core` edge after `rst_core_n` falls until the first block accepted after
-  the reset has passed the pipeline. Memory contents are not cleared and are
-  never read as valid data;
+  the reset has passed the pipeline. Memory contents are not cleared. The
+  reference spectrum keeps its words and is used after the reset, and the
+  other memories are written before they are read;
 - leaves the register file intact. While the core is in reset, register
   accesses to core-side targets are not acknowledged. When the core leaves
   reset, the register port sends every configuration word again and then a

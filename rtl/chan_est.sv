@@ -31,7 +31,7 @@ module chan_est #(
   localparam int SCALE = 11;
   localparam int LATENCY = 14;
 
-  // cycle parity, a pilot block reads the reference on odd cycles
+  // cycle parity, pilot blocks read on even cycles
   logic odd;
 
   always_ff @(posedge clk) begin
@@ -172,8 +172,8 @@ module chan_est #(
   assign access_read_end = (access_state == ACCESS_READ) & (access_step == 2'd2);
   assign access_done = (access_read_end | (access_state == ACCESS_HELD)) & ~take;
 
-  // An access reads its word in a cycle that a pilot block leaves free, and its result and write
-  // wait until the block has read the last bin, so that the block sees only the old reference.
+  // an access reads in a cycle that a pilot block leaves free, and its write and acknowledge wait
+  // until the block has read its last word, so that the block sees only the old reference
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       access_state <= ACCESS_IDLE;

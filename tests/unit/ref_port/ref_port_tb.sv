@@ -10,6 +10,15 @@ module ref_port_tb;
   localparam int STALL_LIMIT = 3000;
   localparam int HANG_LIMIT = 20000;
 
+  // the estimator's own figures
+  localparam int FREE_ACCESS = 4;
+  localparam int ESTIMATOR_LIMIT = 517;
+
+  // core reset cases
+  localparam int CUT_GAP = 1;
+  localparam int CUT_POSITION = 5;
+  localparam int REPEAT_DELAY = 30;
+
   logic                clk = 1'b0;
   logic                rst_n = 1'b0;
   logic                fft_start = 1'b0;
@@ -106,6 +115,13 @@ module ref_port_tb;
     return "";
   endfunction
 
+  function automatic string listing(input string items);
+    if (items == "") begin
+      return " none";
+    end
+    return items;
+  endfunction
+
   function automatic int bitrev(input int position);
     int result;
     result = 0;
@@ -195,9 +211,31 @@ module ref_port_tb;
   int          run_late = 0;
   int          idle_shortest = 1 << 30;
   int          idle_longest = 0;
+  bit          sample_driven = 1'b0;
+  bit          in_way = 1'b0;
+  int          free_count = 0;
+  int          free_shortest = 1 << 30;
+  int          free_longest = 0;
+
+  // scheduled core reset
+  int          reset_from = 0;
+  int          reset_length = 0;
+  bit          reset_before = 1'b0;
+  int          ack_in_reset = -1;
+
+  // a write cut by a core reset may already be in the memory until its repeat is acknowledged
+  int          cut_bin = -1;
+  logic [31:0] cut_data;
+  int          cut_slot [SLOTS];
+  int          cut_new = 0;
 
   // drive one cycle's inputs
   task automatic drive_stream();
+    if (!rst_n) begin
+      position = -1;
+      block_limit = blocks_fed;
+    end
+
     if (position < 0 && next_start == cycle && blocks_fed < block_limit) begin
       position = 0;
       block_start.push_back(cycle);
@@ -210,6 +248,7 @@ module ref_port_tb;
       fft_frame = (position == 0);
       fft_i = sample(block_count + blocks_fed - 1, position, 0);
       fft_q = sample(block_count + blocks_fed - 1, position, 1);
+      sample_driven = 1'b1;
       position++;
       if (position == 512) begin
         position = -1;
@@ -221,21 +260,39 @@ module ref_port_tb;
       fft_frame = 1'b0;
       fft_i = 'x;
       fft_q = 'x;
+      sample_driven = 1'b0;
     end
   endtask
 
   task automatic drive_request();
+    bit held;
+
+    // the requester's ref_req flop clears on the first reset edge and drops the transfer
+    held = reset_before;
+    reset_before = !rst_n;
+    if (held) begin
+      ref_req = 1'b0;
+      pending = 1'b0;
+      lower = 1'b0;
+    end
+
     if (lower) begin
       lower = 1'b0;
       ref_req = 1'b0;
-    end else if (!pending && posted && !ref_req && cycle >= post_cycle) begin
+    end else if (!held && !pending && posted && !ref_req && cycle >= post_cycle) begin
       posted = 1'b0;
       pending = 1'b1;
       raise_cycle = cycle;
+      in_way = 1'b0;
       ref_req = 1'b1;
       ref_write = post_write;
       ref_bin = post_bin;
       ref_wdata = post_data;
+    end
+
+    // a block in the way gives a sample within the first four cycles of the access
+    if (pending && cycle - raise_cycle < FREE_ACCESS && sample_driven) begin
+      in_way = 1'b1;
     end
 
     // the request fields mean nothing while ref_req is low
@@ -273,10 +330,29 @@ module ref_port_tb;
       if (done_wait > run_worst) begin
         run_worst = done_wait;
       end
+
+      // the wait counts the edges from the first that samples ref_req high to the one that raises ref_ack
+      if (done_wait > ESTIMATOR_LIMIT) begin
+        fail($sformatf("%s of bin %0d raised at cycle %0d acknowledged after %0d cycles, estimator limit %0d",
+                       kind(ref_write), ref_bin, raise_cycle, done_wait, ESTIMATOR_LIMIT));
+      end
+      if (!in_way) begin
+        free_count++;
+        free_shortest = done_wait < free_shortest ? done_wait : free_shortest;
+        free_longest = done_wait > free_longest ? done_wait : free_longest;
+        if (done_wait != FREE_ACCESS) begin
+          fail($sformatf("%s of bin %0d raised at cycle %0d with no pilot block in the way took %0d cycles, not %0d",
+                         kind(ref_write), ref_bin, raise_cycle, done_wait, FREE_ACCESS));
+        end
+      end
+
       if (ref_write) begin
         prior[ref_bin] = reference[ref_bin];
         reference[ref_bin] = ref_wdata;
         written_at[ref_bin] = cycle;
+        if (ref_bin == cut_bin) begin
+          cut_bin = -1;
+        end
       end else if (ref_rdata !== reference[ref_bin]) begin
         fail($sformatf("read of bin %0d raised at cycle %0d returned %08h, expected %08h", ref_bin,
                        raise_cycle, ref_rdata, reference[ref_bin]));
@@ -312,6 +388,7 @@ module ref_port_tb;
       for (int entry = 0; entry < 512; entry++) begin
         snapshot[slot * 512 + entry] = reference[entry];
       end
+      cut_slot[slot] = cut_bin;
     end
 
     if (est_start !== 1'b0 && est_start !== 1'b1) begin
@@ -354,7 +431,9 @@ module ref_port_tb;
     bin = bitrev(offset);
     expected = estimate(block_count + index, offset, snapshot[slot * 512 + bin]);
     positions_checked++;
-    if ({est_hq, est_hi} !== expected) begin
+    if (bin == cut_slot[slot] && {est_hq, est_hi} === estimate(block_count + index, offset, cut_data)) begin
+      cut_new++;
+    end else if ({est_hq, est_hi} !== expected) begin
       earlier = estimate(block_count + index, offset, prior[bin]);
       latest = estimate(block_count + index, offset, reference[bin]);
       if ({est_hq, est_hi} === earlier) begin
@@ -379,12 +458,17 @@ module ref_port_tb;
   task automatic step();
     @(negedge clk);
     cycle++;
+    if (reset_length > 0) begin
+      rst_n = !(cycle >= reset_from && cycle < reset_from + reset_length);
+    end
     drive_stream();
     drive_request();
     #300;
     if (rst_n) begin
       observe_request();
       observe_estimate();
+    end else if (ref_ack === 1'b1) begin
+      ack_in_reset = cycle;
     end
   endtask
 
@@ -568,6 +652,160 @@ module ref_port_tb;
              accesses - first_access, blocks_fed, run_worst, run_late, when(stalled, ", left after a stall"));
   endtask
 
+  // one access cut by a core reset from a given cycle of it, or left alone when offset is negative
+  int    cut_count = 0;
+  int    repeat_shortest;
+  int    repeat_longest;
+  string scenario_name [3] = '{"no block in the way", "overtaken in a gap of 1", "raised during a block"};
+
+  task automatic cut_trial(input bit write, input int scenario, input int length, input int offset,
+                           output int raised, output int acknowledged, output bit landed, output bit port_ack);
+    int          bin;
+    int          partner;
+    int          target;
+    int          block;
+    int          landings;
+    logic [31:0] data;
+    logic [31:0] old_value;
+    logic [31:0] partner_value;
+    logic [31:0] expected;
+
+    bin = int'(mix(32'(cut_count) ^ 32'h0bad0000) % 512);
+    partner = bin ^ 256;
+    data = fresh(bin, cut_count + 300000);
+    old_value = reference[bin];
+    partner_value = reference[partner];
+    cut_count++;
+    landed = 1'b0;
+    port_ack = 1'b0;
+
+    // every run starts from the same state, so that it repeats the run without a reset up to the reset
+    // the 3-cycle resets take the other block parity
+    reset_core();
+    block = cycle + 8 + (length > 1);
+    gaps.delete();
+    gaps.push_back(CUT_GAP);
+    if (scenario == 1) begin
+      open_stream(block, 2);
+      raised = block + 512;
+    end else if (scenario == 2) begin
+      open_stream(block, 1);
+      raised = block + CUT_POSITION;
+    end else begin
+      raised = cycle + 8;
+    end
+    context_label = $sformatf("%s %s, bin %0d, no reset", kind(write), scenario_name[scenario], bin);
+    if (offset >= 0) begin
+      context_label = $sformatf("%s %s, bin %0d, core reset of %0d from cycle %0d of the access", kind(write),
+                                scenario_name[scenario], bin, length, offset);
+    end
+
+    posted = 1'b1;
+    post_cycle = raised;
+    post_write = write;
+    post_bin = 9'(bin);
+    post_data = write ? data : '0;
+    done = 1'b0;
+    if (offset >= 0) begin
+      reset_from = raised + offset;
+      reset_length = length;
+    end
+    while (!stop && (offset < 0 ? !done : cycle < reset_from + length - 1)) begin
+      step();
+    end
+    acknowledged = done ? done_cycle : -1;
+    if (!stop && raise_cycle != raised) begin
+      fail($sformatf("request raised at cycle %0d instead of %0d", raise_cycle, raised));
+    end
+
+    // repeat after the reset, with a block before its acknowledge that may see the cut write in its own bin
+    if (offset >= 0 && !stop) begin
+      port_ack = ack_in_reset == reset_from;
+      if (write && !done) begin
+        cut_bin = bin;
+        cut_data = data;
+      end
+      landings = cut_new;
+      open_stream(cycle + 5, 1);
+      access(cycle + 1 + REPEAT_DELAY, write, bin, post_data);
+      repeat_shortest = done_wait < repeat_shortest ? done_wait : repeat_shortest;
+      repeat_longest = done_wait > repeat_longest ? done_wait : repeat_longest;
+      close_stream();
+      landed = cut_new > landings;
+      cut_bin = -1;
+
+      // a block after the repeat checks all 512 bins
+      open_stream(cycle + 2, 1);
+    end
+    close_stream();
+    if (offset < 0 || stop) begin
+      return;
+    end
+
+    // read back the partner bin, then the bin
+    for (int read = 0; read < 2 && !stop; read++) begin
+      target = read == 0 ? partner : bin;
+      expected = read == 0 ? partner_value : write ? data : old_value;
+      access(cycle + 2, 1'b0, target, '0);
+      if (!stop && done_data !== expected) begin
+        fail($sformatf("bin %0d read %08h after the cut %s of bin %0d, expected %08h", target, done_data,
+                       kind(write), bin, expected));
+      end
+    end
+    reset_length = 0;
+  endtask
+
+  // a core reset in each cycle from ref_req rising to the cycle after ref_ack
+  task automatic cut_series(input bit write, input int scenario, input int length);
+    int    raised;
+    int    acknowledged;
+    int    access_time;
+    bit    landed;
+    bit    port_ack;
+    string landing_list;
+    string port_list;
+
+    repeat_shortest = 1 << 30;
+    repeat_longest = 0;
+    landing_list = "";
+    port_list = "";
+    access_time = 0;
+    for (int offset = -1; offset <= access_time + 1 && !stop; offset++) begin
+      cut_trial(write, scenario, length, offset, raised, acknowledged, landed, port_ack);
+      if (offset < 0) begin
+        access_time = acknowledged - raised;
+        continue;
+      end
+
+      // the ports do not show the memory cycle, so it is taken as the cycle in which ref_ack is high without a reset
+      if (landed) begin
+        landing_list = {landing_list, $sformatf(" %0d", offset)};
+        if (offset != access_time) begin
+          fail($sformatf("write landed before its acknowledge with the reset from cycle %0d of the access, not %0d",
+                         offset, access_time));
+        end
+      end
+      if (port_ack) begin
+        port_list = {port_list, $sformatf(" %0d", offset)};
+      end
+      if (acknowledged >= 0 && (offset <= access_time || acknowledged != raised + access_time)) begin
+        fail($sformatf("access acknowledged at cycle %0d of it before a reset from cycle %0d, %0d without a reset",
+                       acknowledged - raised, offset, access_time));
+      end
+      if (acknowledged < 0 && offset > access_time) begin
+        fail($sformatf("access not acknowledged before a reset from cycle %0d, %0d without a reset", offset,
+                       access_time));
+      end
+    end
+    $display("core reset of %0d, %s %s: access %0d cycles, reset from each of its cycles 0 to %0d, %s",
+             length, kind(write), scenario_name[scenario], access_time, access_time + 1,
+             $sformatf("repeat %0d to %0d cycles", repeat_shortest, repeat_longest));
+    if (write) begin
+      $display("  write used before its acknowledge with the reset from cycle%s, %s%s", listing(landing_list),
+               "ref_ack high in the reset's first cycle at", listing(port_list));
+    end
+  endtask
+
   initial begin
     reset_core();
 
@@ -610,6 +848,19 @@ module ref_port_tb;
       reset_core();
       long_run(parity);
     end
+
+    // core reset during an access, in the four-state run with no block in the way only
+    for (int write = 1; write >= 0 && !stop; write--) begin
+      for (int scenario = 0; scenario < 3 && !stop; scenario++) begin
+        for (int length = 1; length <= 3 && !stop; length += 2) begin
+          if (scenario == 0 || !$test$plusargs("no_sweep")) begin
+            cut_series(write, scenario, length);
+          end
+        end
+      end
+    end
+    $display("%0d accesses with no pilot block in the way, %0d to %0d cycles from ref_req rising to ref_ack",
+             free_count, free_shortest, free_longest);
 
     $display("%0d accesses, %0d pilot blocks, %0d estimates checked", accesses, block_count + blocks_fed,
              positions_checked);
