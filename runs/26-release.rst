@@ -173,3 +173,14 @@ finish release 1.1, at the start of a session of its own:
   again, one at a time, with every own check and view beside them (about
   3 hours at this machine's speed). Its record will then say that the
   release was built in two sittings.
+
+Outcome
+-------
+
+Neither way was taken. The next session began on a new machine that had
+neither the clone with its build folder nor the project's build cache, and
+its first work mended the estimator's reference port (run 27),
+which changes the RTL of all three revisions. Release 1.1 was therefore not
+built from commit 33cc514, and revision C's sign-off run with ``--release``
+was never made. The figures above remain those of the layouts before the
+mend.

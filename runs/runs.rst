@@ -262,7 +262,7 @@ stage.
      - 0
      - 20,820
      - 25-c-signoff.rst
-   * - Release 1.1, first sitting: ``make signoff`` in a clean clone of commit 33cc514; every stage 1.1 to 1.7 times as slow as in run 23; revision A and B's and C's rounds bit for bit as runs 20 to 25, A's sign-off SIGNOFF PASS with ``--release``; B's and C's sign-off runs not finished in the session
+   * - Release 1.1, first sitting: ``make signoff`` in a clean clone of commit 33cc514; every stage 1.1 to 1.7 times as slow as in run 23; revision A and B's and C's rounds bit for bit as runs 20 to 25, A's and B's sign-off runs SIGNOFF PASS with ``--release``; C's sign-off run and the own checks not finished in the session, and the release was not resumed (the machine was replaced and run 27 changed the RTL)
      - full flow, post-route route, B's and C's rounds, A's sign-off with ``--release``
      - +0.4 (909 ps)
      - 0.0
