@@ -4,12 +4,17 @@ Integration notes
 Luderick-FDE is delivered as one hard block, ``fde``, closed flat in ASAP7
 with its 18 memories inside. The demodulator places four instances, one per
 wideband carrier, and each works alone with its own sample streams, register
-port and resets. Two revisions are delivered on one outline, pin placement
-and power grid: revision A, the base at 1.10 GHz, and revision B, which
-reaches 1.14 GHz by a timing ECO on revision A's routed database. Revision
-C, a 1.20 GHz speed grade by timing ECO on revision B, is signed off
-(run 25) and is to be delivered with release 1.1, whose release build has
-not been run.
+port and resets. Two revisions were delivered in release 1.0 on one
+outline, pin placement and power grid: revision A, the base at 1.10 GHz, and
+revision B, which reaches 1.14 GHz by a timing ECO on revision A's routed
+database. Revision C, a 1.20 GHz speed grade by timing ECO on revision B,
+was signed off (run 25) and not released. The channel estimator's reference
+port was then mended, so that frames of one pilot block with short gaps can
+no longer hold a REF access beyond the bound that the interface
+specification gives (section Where requests meet). The three revisions are
+being laid out again from the mended RTL on the same outline, pins, macro
+placement and power grid, and until that layout is signed off the figures
+in these notes are those of the layouts before the mend.
 
 Positions below are in um from the block's lower left corner, in orientation
 R0, and are taken from the frozen base's database (run 20).

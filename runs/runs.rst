@@ -271,3 +271,12 @@ stage.
      - 0 (sign-off)
      - 20,820
      - 26-release.rst
+   * - Base laid out again from the mended reference port (RTL of commit d11d2e4): detailed route clean; the post-route route failed after six passes with 8 markers left
+     - post-route route, failed
+     - +12.0 (909 ps, after the edits)
+     - 0.0
+     - +8.0
+     - 0
+     - 8 markers
+     -
+     - 27-mended-base.rst

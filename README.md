@@ -7,8 +7,10 @@ estimated from pilot blocks, return through a 512-point IFFT, wait in a hold
 ring until the pilot phase estimates on both sides are known, and leave
 phase-corrected as 16-bit I/Q, one sample per cycle. It is one flat ASAP7
 block with 18 SRAM macros, for 1.10 GHz (550 Mbaud), with a later 1.14 GHz
-revision by timing ECO and a 1.20 GHz speed grade, signed off and not yet
-in a release.
+revision by timing ECO and a 1.20 GHz speed grade. A mend of the channel
+estimator's reference port changed the RTL after all three revisions had
+been signed off, so the three are being laid out again from the mended RTL
+(run 27), and none of them is signed off at this commit.
 
 <img src="runs/fde_layout.png" alt="routed layout, cells coloured by unit, worst setup path" width="640">
 
@@ -18,8 +20,21 @@ Three revisions share one outline, pin placement, power grid and register
 map. Revision A is the base at 1.10 GHz, built by the stages in `flow/`.
 Revision B reaches 1.14 GHz by a timing ECO (`eco/`) on revision A's routed
 database. Revision C, the 1.20 GHz speed grade, is a timing ECO on revision
-B's routed database. It is signed off (run 25) and is to be released in
-release 1.1, whose release run has not been made.
+B's routed database.
+
+**Reference port mend.** Frames of one pilot block with gaps of 1 to 4
+cycles between them held a REF access for as long as they went on, against
+the interface's bound of 1,030 `clk_core` cycles (about 5,200 cycles for ten
+such frames). Commit d11d2e4 mended the channel estimator's reference port:
+an access that a pilot block overtakes keeps the word it has read and
+completes after the block, so it waits for one pilot block at most (517
+cycles at most from the request reaching the estimator). The RTL of commit
+9a5188a, which corrects two comments of it and gives the same synthesized
+netlist byte for byte, is the new netlist freeze. Each revision needs a new
+layout: a new base run and B's and C's rounds on it, each signed off again.
+Run 27 (runs/27-mended-base.rst) is that base run. The tables below give
+the figures of the layouts before the mend, which carry the fault: revisions
+A and B of release 1.0 and revision C of runs 24 and 25.
 
 **Release 1.0 is commit 4994ce8**, as `make signoff` built both revisions
 from a clean checkout of it in run 22 (runs/22-release.rst): SIGNOFF PASS
@@ -32,7 +47,7 @@ are listed in runs/runs.rst. This README's figures of revisions A and B
 were written in the commit that added run 22's record, and those of
 revision C in the commit that added run 25's record.
 
-### Revision A: base, 1.10 GHz (signed off, frozen)
+### Revision A: base, 1.10 GHz (release 1.0, before the mend)
 
 | Target | Specification | Result | Run |
 | --- | --- | --- | --- |
@@ -54,7 +69,7 @@ revision C in the commit that added run 25's record.
 | Routing | no overflow, no DRC | global route without overflow; detailed route clean; the post-route route rerouted 497 nets in five passes; sign-off routing, DRC and LVS pass | run 20 |
 | Rebuild | `make signoff` from a clean checkout | both revisions in 6 h 41 min 26 s wall time (run 22; the base alone 5 h 13 min in run 20), peak 46.0 GB (detailed route); every database bit for bit that of run 20 | runs 20, 22 |
 
-### Revision B: timing ECO, 1.14 GHz (signed off)
+### Revision B: timing ECO, 1.14 GHz (release 1.0, before the mend)
 
 | Target | Specification | Result | Run |
 | --- | --- | --- | --- |
@@ -71,7 +86,7 @@ revision C in the commit that added run 25's record.
 Run 22 (release 1.0) rebuilt round 1 bit for bit from the rebuilt base, so
 run 21's figures above are release 1.0's.
 
-### Revision C: timing ECO, 1.20 GHz (signed off, not yet released)
+### Revision C: timing ECO, 1.20 GHz (signed off before the mend, not released)
 
 Figures from run 23 (runs/23-picture-833.rst), which rebuilt revisions A
 and B bit for bit from commit 90a269d and timed B at 833 ps, run 24
@@ -94,9 +109,16 @@ wrote `fde-c`'s rows in `runs/signoff.csv`.
 | Power | recorded with its parts | 202.8 mW: 125.1 internal, 11.2 switching, 2.6 leakage, 64.0 stated memory power; 19.4 of it in the clock tree (revision B: 196.2 mW, 118.9 / 10.7 / 2.6 / 64.0, clock 18.5) | run 25 |
 | Static IR drop | 3% per rail, shared with the top level | 2.03% (VDD) and 1.95% (VSS), leaving the top level 0.97% and 1.05% (revision B: 1.97% and 1.89%) | run 25 |
 | Hand-off views | Liberty within 2 ps of flat timing | `make views-c` and `check-views-c` pass: 506 arcs within 0.003 ps at each corner; the check fails on an arc moved by 20 ps | run 25 |
-| Release | `make signoff` from a clean checkout, about 7 hours | not finished (release 1.1): in a clean clone of 33cc514 the stages ran 1.1 to 1.7 times as slowly as in run 23, and the session ended after A's and B's SIGNOFF PASS with `--release` and C's round (bit for bit), before C's sign-off run | run 26 |
+| Release | `make signoff` from a clean checkout, about 7 hours | not made (release 1.1): in a clean clone of 33cc514 the stages ran 1.1 to 1.7 times as slowly as in run 23, and the session ended after A's and B's SIGNOFF PASS with `--release` and C's round (bit for bit), before C's sign-off run; the reference port mend then changed the RTL | run 26 |
 
 ## Status
+
+No revision of this commit's RTL is signed off. The mended RTL passes the
+sign-off command's function checks: `signoff run signoff/fde.toml --only
+lock,design,bench,coverage,mutants` (12 bench runs at 909 ps, 99.8% of lines
+and 99.4% of branches, 28 of 30 mutants and 14 of 20 in control caught, the
+same eight survivors as below) and `signoff run signoff/fde_c.toml --only
+lock,design,bench` at 833 ps, and `make check-ref-port` passes. Run 27, the base's layout from the mended RTL, ran through detailed route (clean) and the post-route edits, but its post-route route ended after its six passes with 8 markers left, so no final database exists at this commit.
 
 Release 1.0 is commit 4994ce8. `make signoff` from a clean checkout of it,
 in the project's folder (run 22, runs/22-release.rst), ran without a stop in
@@ -106,34 +128,35 @@ in the project's folder (run 22, runs/22-release.rst), ran without a stop in
 - revision B, `signoff/fde_eco.toml`: SIGNOFF PASS, 30 checks passed;
 
 and every own check of both revisions, both revisions' views and their
-check passed.
+check passed. Release 1.0 has the reference port fault.
 
-Revision C is signed off and not yet part of a release. Run 25 signed off
-round 1 of revision C (run 24's database) with `signoff/fde_c.toml`:
-SIGNOFF PASS with 30 checks passed, after a first run with `--record`
-wrote its figures to `runs/signoff.csv`. Run 23 timed revision B at 833 ps: 469 endpoints fail
-by up to 39.0 ps. Round 1 closes them with 1,346 Vt swaps and no net
-opened, reaching +5.0 ps of setup at the slow corner and keeping +6.7 ps
-of hold at the fast corner in both modes, with 1.02% of the instances
-touched over B's and C's rounds. Its single-swap ranking stalled at 23
-endpoints, because it refuses swaps that load other branches of their
-driver, and passes that swap a whole path's cells together cleared them.
-Revision C's own checks and views pass (runs 24 and 25). Release 1.1, the
-clean build of A, B and C, has not finished (run 26, below). `signoff/pending` is empty.
+Before the mend, run 25 signed off round 1 of revision C (run 24's database)
+with `signoff/fde_c.toml`: SIGNOFF PASS with 30 checks passed, after a first
+run with `--record` wrote its figures to `runs/signoff.csv`. Run 23 timed
+revision B at 833 ps: 469 endpoints fail by up to 39.0 ps. Round 1 closes
+them with 1,346 Vt swaps and no net opened, reaching +5.0 ps of setup at the
+slow corner and keeping +6.7 ps of hold at the fast corner in both modes,
+with 1.02% of the instances touched over B's and C's rounds. Its
+single-swap ranking stalled at 23 endpoints, because it refuses swaps that
+load other branches of their driver, and passes that swap a whole path's
+cells together cleared them. Release 1.1, the clean build of A, B and C
+from commit 33cc514, was not finished (run 26) and is not to be made, since
+it carries the fault. `signoff/pending` is empty.
 
 **Netlist freeze.** The base's final routed database and netlist as `make`
-builds them from the RTL and flow files of commit fa296c8
-(`build/flow/7_eco.odb`, `build/flow/7_eco.v`, run 20) are the start of the
-1.14 GHz ECO. The RTL, the base's SDC (`constraints/fde.sdc`, `func.sdc`,
+builds them from the RTL and flow files of this commit (`build/flow/7_eco.odb`,
+`build/flow/7_eco.v`, run 27) are the start of B's round, and B's are the
+start of C's. The RTL, the base's SDC (`constraints/fde.sdc`, `func.sdc`,
 `shift.sdc`), every file under `flow/` and the Makefile's stages stay as
-they are, so that `make` rebuilds that database exactly: three clean builds
-(runs 18, 20 and 22) gave the same databases bit for bit up to the
-post-route edits, and runs 20 and 22 to the end. `signoff/frozen_base.sha256`
-lists those files' hashes, and the own check `make check-freeze` (also in
-`make ci`) fails on any change; it was seen to fail on a copy with one stage
-script changed (`make check-freeze-fault`).
+they are, so that `make` rebuilds that database exactly. Before the mend,
+three clean builds from the freeze of commit fa296c8 (runs 18, 20 and 22)
+gave the same databases bit for bit up to the post-route edits, and runs 20
+and 22 to the end. `signoff/frozen_base.sha256` lists those files' hashes
+(rewritten for the mended `rtl/chan_est.sv`), and the own check `make
+check-freeze` (also in `make ci`) fails on any change; it was seen to fail on
+a copy with one stage script changed (`make check-freeze-fault`).
 
-Revision B is ECO round 1 on the frozen base (run 21,
+Before the mend, revision B was ECO round 1 on the frozen base (run 21,
 runs/21-eco-round1.rst, rebuilt bit for bit in run 22): 140 LVT-to-SLVT
 swaps close 877 ps with +5.0 ps of setup at the slow corner and keep hold at
 +6.7 ps at the fast corner, touching 0.10% of the instances with no net
@@ -144,39 +167,37 @@ compared both configurations with those rows.
 
 Open, with their reasons:
 
-- Release 1.1: `make signoff` from a clean checkout, building and signing
-  off A, B and C with `--release`, has not finished. Run 26
-  (runs/26-release.rst) started it in a clean clone of commit 33cc514 at
-  the start of a session; the machine ran every stage 1.1 to 1.7 times as
-  slowly as in run 23 (revision A's stages 5 h 55 min, its sign-off run 56
-  min), so the recipe needed about 8 h 45 min there, more than the
-  session. Before it was stopped it had rebuilt A's databases and B's and
-  C's rounds bit for bit as runs 20 to 25, and revision A's and B's sign-off runs gave
-  SIGNOFF PASS with `--release`; C's sign-off run with `--release` and
-  the own checks did not finish. Until the release has
-  passed, revision C is signed off on run 24's database but not released.
-- Wall time of `make signoff`: 6 h 41 min 26 s for A and B in run 22
-  (about 5 h 35 min at run 20's speed, which run 23's stages matched),
-  against the aim of about 7 hours for A, B and C on run 22's machine. Two
-  sign-off runs side by side filled the machine's 49.5 GB and the kernel
-  killed one (run 25), so the recipe (`scripts/release.sh`) now runs the
-  three sign-off runs one after another, about 48 minutes each, with the
-  rounds of B and C and the own checks and views beside them. On run 23's
-  machine that gives an estimated 6 h 30 min; it has not run from a clean
-  checkout yet.
-- Routing memory: detailed route peaks at 46.7 GB and the post-route
-  route's first pass at 42.1 GB (run 23; 46.0 and 42.5 GB in run 22),
+- Layout of the mended RTL. Run 27 (runs/27-mended-base.rst) lays out the
+  base again from it, at the pinned outline, pins, macro placement and
+  power grid. It routed cleanly in detailed route (0 violations, 46.3 GB); the post-route edits (105 cells added, 34 resized) left setup at +12.0 ps and hold at +8.0 ps on the flow's extraction, but the post-route route failed: two passes stopped on pins without access points (DRT-1231) and the check after pass 6 still found 8 markers between moved clock nets and set-aside nets. That is the next work, in the post-route route, before any sign-off. Still to do, in this order: revision A's sign-off
+  run with `--record` (its rows in `runs/signoff.csv` are those of the
+  layout before the mend), B's round on the new base and C's round on the
+  new B (`make eco-rounds`, `make c-rounds`, whose ranking scripts take the
+  failing endpoints of the database they start from), their sign-off runs
+  with `--record`, latency at each clock, the own checks, the views of the
+  three revisions, and the integration notes' figures. Whether the round
+  scripts, unchanged, close the new layout is not known yet.
+- Release of the mended design: `make signoff` from a clean checkout with
+  `--release` at every level has not been run. Release 1.1 of commit 33cc514
+  (run 26) was not finished and is not to be made, since it carries the
+  reference port fault.
+- Wall time of `make signoff`: 6 h 41 min 26 s for A and B in run 22, and
+  at run 26's machine speed about 8 h 45 min for A, B and C, more than a
+  session. Two sign-off runs side by side filled the machine's 49.5 GB and
+  the kernel killed one (run 25), so the recipe (`scripts/release.sh`) runs
+  the three sign-off runs one after another, about 48 to 56 minutes each,
+  with the rounds of B and C and the own checks and views beside them. It
+  has not run from a clean checkout to the end.
+- Routing memory: detailed route peaks at 46.3 GB and the post-route
+  route's first pass at 38.4 GB (run 27; 46.7 and 42.1 GB in run 23),
   above the 36 GB aimed at, on a machine of 49.5 GB without swap, so nothing
   else may run beside them. Thread count and allocator were ruled out
   (runs/16-rebuild.rst).
-- Setup headroom of the base: +0.4 ps at the slow corner after the
-  post-route route, against the 10 ps aimed at; the raised clock's ECO
-  absorbs it (140 swaps, 0.10% of instances).
-- The post-route route converged in five of its six passes (runs 20 and
-  22): each check found markers between clock nets that the router moved as
-  loaded neighbours and nets it had set aside. The rebuild is exact at a
-  fixed thread count, so every clean build repeats those passes, but a
-  change upstream of the route could need more.
+- The post-route route takes at most six passes. Its checks find markers
+  between clock nets that the router moved as loaded neighbours and nets it
+  had set aside, and the router can stop on a pin without an access point
+  (DRT-1231) on a net that no pass opened, which hands that net to the next
+  pass. Run 27 needed more than six: it failed with 8 markers after pass 6.
 
 ## Own checks
 
