@@ -19,22 +19,12 @@ $(ECO)/round1/edit.stamp: eco/round1.tcl eco/common.tcl $(TIMING_SETUP) constrai
 $(ECO)/round1/7_eco.odb $(ECO)/round1/7_eco.def $(ECO)/round1/7_eco.v: $(ECO)/round1/edit.stamp
 	$(ECO_TIME) $(OPENROAD) -log $(ECO)/round1/round.log eco/round1.tcl
 
-$(ECO)/round%/route.stamp: flow/eco_route.py flow/eco_check.py flow/route_check.tcl $(ECO)/round%/7_1_eco.odb FORCE
+$(ECO)/round%/route.stamp: flow/eco_route.py $(ECO)/round%/7_1_eco.odb FORCE
 	$(stamp)
 
-# the same passes as the base's post-route stage, in the round's own folder
+# the base's post-route route, in the round's own folder
 $(ECO)/round%/7_eco.odb $(ECO)/round%/7_eco.def $(ECO)/round%/7_eco.v: $(ECO)/round%/route.stamp
-	for pass in 1 2 3 4 5 6; do \
-		ECO_OUT=$(ECO)/round$* ECO_PASS=$$pass $(ECO_TIME) $(OPENROAD_PYTHON) \
-			-log $(ECO)/round$*/eco_route_$$pass.log flow/eco_route.py; \
-		status=$$?; \
-		if [ $$status -eq 0 ]; then \
-			ECO_OUT=$(ECO)/round$* ECO_PASS=$$pass $(ECO_TIME) $(OPENROAD_PYTHON) \
-				-log $(ECO)/round$*/eco_check_$$pass.log flow/eco_check.py; \
-			status=$$?; [ $$status -eq 0 ] && exit 0; \
-		fi; \
-		[ $$status -eq 3 ] || exit $$status; \
-	done; exit 1
+	ECO_OUT=$(ECO)/round$* $(ECO_TIME) $(OPENROAD_PYTHON) -log $(ECO)/round$*/eco_route.log flow/eco_route.py
 
 $(ECO)/round%/7_eco_timing.rpt $(ECO)/round%/7_eco.spef: $(ECO)/round%/7_eco.odb eco/report.tcl flow/clock_report.tcl
 	ROUND=$* $(ECO_TIME) $(OPENROAD) -log $(ECO)/round$*/report.log eco/report.tcl

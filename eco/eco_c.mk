@@ -1,6 +1,6 @@
 # Revision C: the 1.20 GHz speed grade (833 ps), by timing ECO on revision B's routed database. Its rounds are
-# scripts of their own that start from the database before them. A round that moves pins writes 7_1_eco and is
-# routed by the base's post-route passes in its own folder; a Vt-only round writes 7_eco directly.
+# scripts of their own that start from the database before them. Round 1 swaps Vt alone and writes 7_eco directly;
+# a round that moved pins would need the base's post-route route (flow/eco_route.py) in its own folder.
 ECO_C := build/eco_c
 ECO_C_ROUNDS := 1
 ECO_C_FINAL := $(ECO_C)/round$(lastword $(ECO_C_ROUNDS))/7_eco

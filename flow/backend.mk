@@ -61,31 +61,20 @@ $(FLOW)/6_final.odb $(FLOW)/6_final.def $(FLOW)/6_final.v: $(FLOW)/fill.stamp
 $(FLOW)/%_timing.rpt: $(FLOW)/%.odb flow/final_report.tcl flow/clock_report.tcl
 	STAGE=$* $(STAGE_TIME) $(OPENROAD) -log $(FLOW)/$*_report.log flow/final_report.tcl
 
-# The last violations are repaired on the routed database with extracted parasitics (eco.tcl), and only the nets
-# that the edits touched are routed again (eco_route.py).
+# The last violations are repaired on the routed database with extracted parasitics (eco.tcl), and the block is
+# then routed again in full from its route guides, the edits' new guides included (eco_route.py).
 $(FLOW)/eco.stamp: flow/eco.tcl flow/clock_report.tcl $(TIMING_SETUP) $(FLOW)/6_final.odb $(FLOW)/6_final.spef FORCE
 	$(stamp)
 
 $(FLOW)/7_1_eco.odb: $(FLOW)/eco.stamp
 	$(STAGE_TIME) $(OPENROAD) -log $(FLOW)/eco.log flow/eco.tcl
 
-$(FLOW)/eco_route.stamp: flow/eco_route.py flow/eco_check.py flow/route_check.tcl $(FLOW)/7_1_eco.odb FORCE
+$(FLOW)/eco_route.stamp: flow/eco_route.py $(FLOW)/7_1_eco.odb FORCE
 	$(stamp)
 
-# Each pass routes the open nets with the routed nets within 10 um of them loaded and all others set aside. A pass
-# that ends with violations exits with status 3, and the next one takes the nets of those violations up again.
-# After a clean pass, eco_check.py checks the new routes against every other net; its markers also send their nets
-# to the next pass (status 3), and without any it fills the database and writes 7_eco.
+# one detailed route of every net, which fails on any violation or unrouted net left, then fill
 $(FLOW)/7_eco.odb $(FLOW)/7_eco.def $(FLOW)/7_eco.v: $(FLOW)/eco_route.stamp
-	for pass in 1 2 3 4 5 6; do \
-		ECO_PASS=$$pass $(STAGE_TIME) $(OPENROAD_PYTHON) -log $(FLOW)/eco_route_$$pass.log flow/eco_route.py; \
-		status=$$?; \
-		if [ $$status -eq 0 ]; then \
-			ECO_PASS=$$pass $(STAGE_TIME) $(OPENROAD_PYTHON) -log $(FLOW)/eco_check_$$pass.log flow/eco_check.py; \
-			status=$$?; [ $$status -eq 0 ] && exit 0; \
-		fi; \
-		[ $$status -eq 3 ] || exit $$status; \
-	done; exit 1
+	$(STAGE_TIME) $(OPENROAD_PYTHON) -log $(FLOW)/eco_route.log flow/eco_route.py
 
 # The technology file names every LEF by its full path, because KLayout would otherwise look for them beside the
 # DEF and stream the layout without its vias.
