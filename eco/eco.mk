@@ -1,5 +1,6 @@
 # Timing ECO for the raised clock (877 ps) on the frozen base's routed database. Each round is a script of its
-# own that starts from the database before it, and its edits are routed by the base's post-route route.
+# own that starts from the database before it. Round 1 swaps Vt alone and routes nothing; a round that moved pins
+# would need the base's post-route route and closing swaps in its own folder.
 ECO := build/eco
 ECO_ROUNDS := 1
 ECO_FINAL := $(ECO)/round$(lastword $(ECO_ROUNDS))/7_eco
@@ -18,13 +19,6 @@ $(ECO)/round1/edit.stamp: eco/round1.tcl eco/common.tcl $(TIMING_SETUP) constrai
 # Vt swaps alone, which leave every wire as it is
 $(ECO)/round1/7_eco.odb $(ECO)/round1/7_eco.def $(ECO)/round1/7_eco.v: $(ECO)/round1/edit.stamp
 	$(ECO_TIME) $(OPENROAD) -log $(ECO)/round1/round.log eco/round1.tcl
-
-$(ECO)/round%/route.stamp: flow/eco_route.py $(ECO)/round%/7_1_eco.odb FORCE
-	$(stamp)
-
-# the base's post-route route, in the round's own folder
-$(ECO)/round%/7_eco.odb $(ECO)/round%/7_eco.def $(ECO)/round%/7_eco.v: $(ECO)/round%/route.stamp
-	ECO_OUT=$(ECO)/round$* $(ECO_TIME) $(OPENROAD_PYTHON) -log $(ECO)/round$*/eco_route.log flow/eco_route.py
 
 $(ECO)/round%/7_eco_timing.rpt $(ECO)/round%/7_eco.spef: $(ECO)/round%/7_eco.odb eco/report.tcl flow/clock_report.tcl
 	ROUND=$* $(ECO_TIME) $(OPENROAD) -log $(ECO)/round$*/report.log eco/report.tcl

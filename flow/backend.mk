@@ -61,8 +61,9 @@ $(FLOW)/6_final.odb $(FLOW)/6_final.def $(FLOW)/6_final.v: $(FLOW)/fill.stamp
 $(FLOW)/%_timing.rpt: $(FLOW)/%.odb flow/final_report.tcl flow/clock_report.tcl
 	STAGE=$* $(STAGE_TIME) $(OPENROAD) -log $(FLOW)/$*_report.log flow/final_report.tcl
 
-# The last violations are repaired on the routed database with extracted parasitics (eco.tcl), and the block is
-# then routed again in full from its route guides, the edits' new guides included (eco_route.py).
+# The last violations are repaired on the routed database with extracted parasitics (eco.tcl), the block is then
+# routed again in full from its route guides, the edits' new guides included (eco_route.py), and closing Vt swaps
+# on that routed database meet the margins (vt_close.tcl).
 $(FLOW)/eco.stamp: flow/eco.tcl flow/clock_report.tcl $(TIMING_SETUP) $(FLOW)/6_final.odb $(FLOW)/6_final.spef FORCE
 	$(stamp)
 
@@ -73,8 +74,17 @@ $(FLOW)/eco_route.stamp: flow/eco_route.py $(FLOW)/7_1_eco.odb FORCE
 	$(stamp)
 
 # one detailed route of every net, which fails on any violation or unrouted net left, then fill
-$(FLOW)/7_eco.odb $(FLOW)/7_eco.def $(FLOW)/7_eco.v: $(FLOW)/eco_route.stamp
+$(FLOW)/7_2_route.odb: $(FLOW)/eco_route.stamp
 	$(STAGE_TIME) $(OPENROAD_PYTHON) -log $(FLOW)/eco_route.log flow/eco_route.py
+
+# Closing swaps on the routed database, timed on its extracted parasitics (7_2_route.spef): Vt swaps alone, which
+# keep every wire, so their slack is the final database's.
+$(FLOW)/vt_close.stamp: flow/vt_close.tcl eco/common.tcl $(TIMING_SETUP) $(FLOW)/7_2_route.odb \
+		$(FLOW)/7_2_route.spef FORCE
+	$(stamp)
+
+$(FLOW)/7_eco.odb $(FLOW)/7_eco.def $(FLOW)/7_eco.v: $(FLOW)/vt_close.stamp
+	$(STAGE_TIME) $(OPENROAD) -log $(FLOW)/vt_close.log flow/vt_close.tcl
 
 # The technology file names every LEF by its full path, because KLayout would otherwise look for them beside the
 # DEF and stream the layout without its vias.

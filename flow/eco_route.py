@@ -1,6 +1,6 @@
 # Post-route route: the database of the post-route edits (7_1_eco) is routed again in full from its route guides,
 # in one detailed route with every signal and clock net loaded as an ordinary net, and then filled and written as
-# 7_eco.
+# 7_2_route, which the closing swaps (vt_close.tcl) take to 7_eco.
 #
 # The edits give their new and changed nets fresh guides by an incremental global route (eco.tcl); every other net
 # keeps the guides it was routed in. Here every signal and clock wire is destroyed and the router routes the whole
@@ -10,7 +10,7 @@
 # nets that the router had not loaded; the check after each pass sent those to the next pass, and in run 27 six
 # passes ended with 8 markers.
 #
-# Environment: ECO_OUT, the folder that holds 7_1_eco.odb and takes the outputs (default build/flow).
+# Environment: ECO_OUT, the folder that holds 7_1_eco.odb and takes the output (default build/flow).
 import os
 
 import odb
@@ -56,9 +56,9 @@ violations = sum(1 for line in open(report) if line.startswith("violation type:"
 unrouted = [net.getName() for net in nets if net.getWire() is None]
 print(f"eco_route: {violations} violations, {len(unrouted)} nets without wires")
 if violations or unrouted:
-    design.writeDb(f"{out}/7_2_eco_route.odb")
+    design.writeDb(f"{out}/7_2_route_failed.odb")
     raise SystemExit(f"eco_route: route not clean ({violations} violations, {len(unrouted)} unrouted nets,"
-                     f" first {unrouted[:5]}); database kept as 7_2_eco_route.odb")
+                     f" first {unrouted[:5]}); database kept as 7_2_route_failed.odb")
 
 design.evalTclString("check_antennas")
 # fill, as in the fill stage
@@ -67,6 +67,4 @@ design.evalTclString("filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
 design.evalTclString("check_placement -verbose")
 design.evalTclString("global_connect")
 
-design.writeDb(f"{out}/7_eco.odb")
-design.evalTclString(f"write_def {out}/7_eco.def")
-design.evalTclString(f"write_verilog {out}/7_eco.v")
+design.writeDb(f"{out}/7_2_route.odb")

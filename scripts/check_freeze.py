@@ -16,7 +16,7 @@ import sys
 
 LIST = "signoff/frozen_base.sha256"
 TREES = ["rtl", "flow"]
-FILES = ["constraints/fde.sdc", "constraints/func.sdc", "constraints/shift.sdc"]
+FILES = ["constraints/fde.sdc", "constraints/func.sdc", "constraints/shift.sdc", "eco/common.tcl"]
 # the Makefile's variables, stamp and stages up to placement, without the targets after them
 MAKEFILE = "Makefile"
 MAKEFILE_END = "check-floorplan:"

@@ -5,7 +5,7 @@
 # (no swap) and the kernel killed one (run 25), so the sign-off runs go one at a time, A, B, C, each starting
 # as soon as the one before has ended and its own database is written. Beside them, one make at a time (two jobs at
 # most, about 5 GB each): B's round and stream, C's round and stream from B's database, then the own checks and
-# views of A, B and C. No route pass runs beside any of it.
+# views of A, B and C. No route runs beside any of it.
 set -u
 cd "$(dirname "$0")/.."
 

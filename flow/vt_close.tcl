@@ -1,0 +1,176 @@
+source flow/corners.tcl
+source eco/common.tcl
+set_thread_count 4
+
+# Closing swaps on the routed database
+# The post-route route routes the whole block again, which moves the routes of about 40% of the nets (run 28:
+# 59,728 of 146,689 nets differ from the routed database before the edits), so the last few picoseconds are
+# closed here by threshold swaps alone, which keep every cell's layout, pin and wire: the slack read here is the
+# slack of the final database. Setup: logic cells on paths under the margin go from LVT to SLVT by the ranking of
+# the timing ECO (eco/common.tcl, ranked_repair), each kept only while hold at its output stays at the target.
+# Hold: where a path at the fast corner is under the target, its launching register goes from LVT to RVT, whose
+# clock-to-output is longer, in func and then in shift. RVT registers have the same layout and pins as LVT ones,
+# their Liberty is read at both corners (corners.tcl), and the kit's rules have no width or spacing rule on the
+# threshold layers, only one against overlap. A register swap stays only if the path's hold rises, hold at the
+# register's own inputs stays at the target (or does not fall where it was under it) and setup at its output and
+# inputs keeps the margin. The stage fails unless setup at the slow corner meets the specification's uncertainty
+# and hold at the fast corner keeps 5 ps beyond its own in both modes.
+set start build/flow/7_2_route
+read_db $start.odb
+set ::clock_tree_built 1
+source $kit/setRC.tcl
+foreach corner {slow fast} {
+    read_spef -corner $corner $start.spef
+}
+set_dont_use [get_lib_cells [lmap pattern $dont_use_patterns {string cat */ $pattern}]]
+
+# margins as in the timing ECO's rounds: setup 5 ps beyond the uncertainty, hold kept at 6 ps at the fast corner
+set setup_margin 5.0
+set hold_target 6.0
+set hold_floor 5.0
+set uncertainty 27.3
+
+# The mode SDCs share the variable core_period, which shift.sdc sets to 10 ns, so it is cleared before each read
+# and the function mode's period is checked after it.
+proc load_mode {mode} {
+    unset -nocomplain ::core_period
+    read_sdc constraints/$mode.sdc
+    set period [get_property [get_clocks clk_core] period]
+    set expected [expr {$mode eq "func" ? 909.0 : 10000.0}]
+    if {abs($period - $expected) > 0.01} {
+        error "vt_close: clk_core period $period ps in $mode, $expected expected"
+    }
+}
+
+proc hold_summary {label} {
+    set hold [lmap path_end [find_timing_paths -path_delay min -corner fast -group_path_count 1] {$path_end slack}]
+    return [format "%s: fast hold WNS %.1f ps" $label [expr {1e12 * [tcl::mathfunc::min {*}$hold]}]]
+}
+
+# the pins of a register that its own paths end at (data and scan inputs) and start from (outputs)
+proc register_pins {name direction} {
+    set pins {}
+    foreach pin [get_pins -of_objects [get_cells $name] -filter "direction == $direction"] {
+        set net [[sta::sta_to_db_pin $pin] getNet]
+        if {$net ne "NULL" && [$net getSigType] ne "CLOCK"} {
+            lappend pins $pin
+        }
+    }
+    return $pins
+}
+
+proc worst {pins property} {
+    set values [lmap pin $pins {get_property $pin $property}]
+    return [expr {[llength $values] ? [tcl::mathfunc::min {*}$values] : 1e6}]
+}
+
+# A register to RVT, kept only if hold at the endpoint rises, hold at the register's own inputs stays at the target
+# (or does not fall where it was under it), and setup at its outputs keeps the margin and at its inputs does not fall
+# below it (or below where it was). Returns 1 if kept.
+proc try_rvt {mode name endpoint hold_target report} {
+    set master [get_property [get_cells $name] ref_name]
+    if {![regexp {^(.+)_ASAP7_75t_L$} $master -> base] || ![llength [get_lib_cells -quiet */${base}_ASAP7_75t_R]]
+        || ![[[sta::sta_to_db_inst [get_cells $name]] getMaster] isSequential]} {
+        return 0
+    }
+    set before [get_property [lindex [find_timing_paths -to $endpoint -path_delay min -corner fast] 0] slack]
+    set inputs [register_pins $name input]
+    set outputs [register_pins $name output]
+    set in_hold [worst $inputs slack_min]
+    set in_setup [worst $inputs slack_max]
+    set_master $name ${base}_ASAP7_75t_R
+    set after [get_property [lindex [find_timing_paths -to $endpoint -path_delay min -corner fast] 0] slack]
+    set in_hold_after [worst $inputs slack_min]
+    set setup_after [expr {min([worst $inputs slack_max] - min($in_setup, 0.0), [worst $outputs slack_max])}]
+    if {$after <= $before || $in_hold_after < min($hold_target, $in_hold) || $setup_after < 0} {
+        set_master $name $master
+        puts $report [format "%s: %s to RVT refused: hold %.1f -> %.1f ps at %s, own inputs' hold %.1f -> %.1f ps,\
+            setup %.1f ps" $mode $name $before $after [get_full_name $endpoint] $in_hold $in_hold_after $setup_after]
+        return 0
+    }
+    puts $report [format "%s: %s %s -> %s_ASAP7_75t_R, hold %.1f -> %.1f ps at %s" $mode $name $master $base \
+        $before $after [get_full_name $endpoint]]
+    return 1
+}
+
+# Rounds of register swaps in the loaded mode, for every path at the fast corner under the target: the launching
+# register first, whose longer clock-to-output lifts every path it starts, and where that is refused the capturing
+# register, whose RVT flop needs less hold at its data input. Returns the number kept.
+proc hold_swaps {mode hold_target report} {
+    set kept 0
+    set tried [dict create]
+    for {set round 1} {$round <= 4} {incr round} {
+        set paths [find_timing_paths -path_delay min -corner fast -group_path_count 1000000 -endpoint_path_count 1 \
+            -slack_max $hold_target]
+        # the ends are read before any swap, since a swap leaves the path ends found before it stale
+        set ends {}
+        foreach path_end $paths {
+            set start_pin [get_property $path_end startpoint]
+            set end_pin [get_property $path_end endpoint]
+            if {![$start_pin is_top_level_port] && ![$end_pin is_top_level_port]} {
+                lappend ends [list [get_full_name $end_pin] [get_full_name [get_cells -of_objects $start_pin]] \
+                    [get_full_name [get_cells -of_objects $end_pin]]]
+            }
+        }
+        set taken 0
+        foreach entry $ends {
+            lassign $entry endpoint_name start_name end_name
+            set endpoint [get_pins $endpoint_name]
+            if {[get_property [lindex [find_timing_paths -to $endpoint -path_delay min -corner fast] 0] slack] \
+                    >= $hold_target} {
+                continue
+            }
+            foreach name [list $start_name $end_name] {
+                if {[dict exists $tried $name]} {
+                    continue
+                }
+                dict set tried $name 1
+                if {[try_rvt $mode $name $endpoint $hold_target $report]} {
+                    incr taken
+                    break
+                }
+            }
+        }
+        incr kept $taken
+        flush $report
+        if {$taken == 0} {
+            break
+        }
+    }
+    return $kept
+}
+
+set report [open build/flow/vt_close.rpt w]
+load_mode func
+puts $report [timing_summary "func, start"]
+load_mode shift
+puts $report [hold_summary "shift, start"]
+load_mode func
+set before [net_pins]
+
+# setup, then hold, both against the raised uncertainty
+set_clock_uncertainty -setup [expr {$uncertainty + $setup_margin}] [get_clocks clk_core]
+set logic [ranked_repair swap $hold_target 8 $report]
+set registers [hold_swaps func $hold_target $report]
+load_mode shift
+incr registers [hold_swaps shift $hold_target $report]
+puts $report [hold_summary "shift, after the swaps"]
+set shift_hold [lmap path_end [find_timing_paths -path_delay min -corner fast -group_path_count 1] {$path_end slack}]
+load_mode func
+puts $report [timing_summary "func, after $logic logic swaps to SLVT and $registers register swaps to RVT"]
+
+if {[net_pins] ne $before} {
+    error "vt_close: a net's pins changed under a Vt swap"
+}
+set setup [lmap path_end [find_timing_paths -path_delay max -corner slow -group_path_count 1] {$path_end slack}]
+set hold [lmap path_end [find_timing_paths -path_delay min -corner fast -group_path_count 1] {$path_end slack}]
+set setup [expr {1e12 * [tcl::mathfunc::min {*}$setup]}]
+set hold [expr {1e12 * min([tcl::mathfunc::min {*}$hold], [tcl::mathfunc::min {*}$shift_hold])}]
+close $report
+if {$setup < 0 || $hold < $hold_floor} {
+    error [format "vt_close: setup %.1f ps, hold %.1f ps after the swaps (floor %.1f ps)" $setup $hold $hold_floor]
+}
+
+write_db build/flow/7_eco.odb
+write_def build/flow/7_eco.def
+write_verilog build/flow/7_eco.v

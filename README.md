@@ -296,6 +296,7 @@ because the bench may not reach inside the design.
 | `flow/` | Synthesis, floorplan, power grid, placement, scan, clock tree and routing stages |
 | `scripts/` | Checks of what the sign-off command does not measure |
 | `eco/` | Timing ECO rounds for 1.14 GHz (revision B) and 1.20 GHz (revision C), their reports and their own checks |
+| `retired/` | Scripts that made earlier layouts and that the current flow no longer runs, each with the commits at which they run |
 | `views/` | Hand-off views of the three revisions |
 | `signoff/` | Sign-off configurations of the three revisions, locked limits and open items |
 | `runs/` | Run table, run records and report excerpts |
@@ -310,10 +311,10 @@ floorplan check. The stages are `make synth`,
 `floorplan`, `pdn`, `global_place`, `place`, `scan`, `cts`, `clock_nets`
 (repair of slow tree nets after a first global route), `global_route`,
 `route` (detailed route, fill and the extracted timing report), `eco` (the
-post-route repair: edits with extracted parasitics, then a route of only the
-nets whose pins changed, in passes, with the routed nets within 10 um loaded
-and the rest set aside, each clean pass followed by a rule check of its new
-routes against every other net), `gds` and `picture`, each saving its database under `build/flow/` and rerun only when
+post-route repair: edits with extracted parasitics and an incremental global
+route of the nets they changed, then one detailed route of the whole block
+from its route guides, which fails on any violation or unrouted net left,
+and fill), `gds` and `picture`, each saving its database under `build/flow/` and rerun only when
 the content of its inputs changes. Every stage appends its wall time and peak
 memory to `build/flow/stage_times.txt`. The sign-off command and the own
 checks read the post-route database (`build/flow/7_eco`).
@@ -324,7 +325,7 @@ ended and its database is written (`signoff/fde.toml`, `fde_eco.toml`,
 `fde_c.toml`). Beside them, one `make` at a time with at most two jobs,
 run B's round and stream from the base's routed database, C's round and
 stream from B's, and then the own checks and views of A, B and C. No
-route pass runs beside any sign-off run. The recipe samples the machine's
+route runs beside any sign-off run. The recipe samples the machine's
 memory in use and each sign-off run's process tree every 10 s
 (`scripts/memory_log.py`, `build/release/memory.txt`). Measured peaks, in
 GB of 10^6 kB on a machine of 49.5 GB (48,327 MiB) without swap: detailed
