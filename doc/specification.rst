@@ -778,18 +778,17 @@ ends of the scan chains, are brought within 15 ps of their mean by moving a
 late one above its leaf buffer or giving an early one delay buffers of its
 own.
 
-The 18 macros are clocked from an early branch, 70 to 84 ps ahead of
-their neighbouring registers at the fast corner, which is 105 to 135 ps at the
-slow one. Each clock pin of a macro has an end buffer of its own. The fakeram
-inputs need about 50 ps of hold, and the lead gives that margin without a
+The 18 macros are clocked from an early branch, 65.2 to 79.4 ps ahead of
+their neighbouring registers at the fast corner and 90.9 to 120.5 ps at the
+slow one (revision A's final layout, extracted, run 28). Each clock pin of
+a macro has an end buffer of its own. The fakeram inputs need about 50 ps of hold, and the lead gives that margin without a
 delay chain on every input. It costs only the short register-to-macro paths,
 and it gives the macro read paths, whose 218 ps access carries a 10% derate,
 the same amount back. The lead has an upper bound too, because the registers
 that capture the macro outputs lose hold as it grows: the lead rises about 1.5
 times from the fast to the slow corner, and the 5% derates act on two clock
-paths that share nothing below the port. A lead of 80 to 97 ps at the fast
-corner failed that hold by up to 69 ps at the slow corner. ``clk_reg`` has its
-own small tree.
+paths that share nothing below the port. ``clk_reg`` has its own small
+tree.
 
 Timing budget
 -------------
@@ -839,6 +838,18 @@ reaches the block's internal paths too. In run 14 the post-route repair read
 it, so the repair aims at 8 ps. SLVT is allowed in the base wherever LVT
 sizing and buffering can't close a path (0.5% of the cells in run 14), far
 below the 32% cap that the ECO's swaps count against.
+
+The post-route repair's edits are routed by a detailed route of the whole
+block from its route guides, which moves the routes of about 40% of the
+nets (run 28: setup -1.4 ps and fast-corner hold +4.1 ps after it, where
+the edits had read +12.0 ps and +8.0 ps). The base therefore closes on its
+routed database with threshold swaps alone, which keep every wire, timed on
+that database's extracted parasitics: logic cells go from LVT to SLVT for
+setup, by the ECO's ranking, and for a path under 6 ps of hold at the fast
+corner, in ``func`` or ``shift``, its launching register goes from LVT to
+RVT, whose clock-to-output is longer, or its capturing register where the
+launching one's setup refuses. RVT is used nowhere else (run 28: one logic
+swap and ten registers).
 
 Revision C, the 1.20 GHz speed grade, is a timing ECO on revision B's
 routed database under the same rules, with at most 4% of the frozen

@@ -280,3 +280,12 @@ stage.
      - 8 markers
      -
      - 27-mended-base.rst
+   * - Mended RTL laid out to sign-off: post-route route of the whole block from its guides (clean), closing Vt swaps (one logic cell to SLVT, ten registers to RVT), revision A SIGNOFF PASS with ``--record``; B's round 1 (115 swaps) and C's round 1 (1,187 swaps) built
+     - revision A signed off; B's and C's rounds
+     - +10.5 (909 ps)
+     - 0.0
+     - +6.0
+     - 0
+     - 0 (sign-off)
+     - 20,854
+     - 28-mended-layout.rst
