@@ -223,11 +223,14 @@ changed for each.
        neighbours in five of its six passes, at 42.5 GB in pass 1. A change
        set of 500 nets is beyond what has closed.
      - low
-     - Pin-moving changes are kept to about 400 opened nets, and the moved
-       neighbours are counted apart.
-     - Round 1's record: 0 nets opened, 0 moved (run 24), and the
-       ``frozen`` check's 0 nets rerouted (run 25). No pin-moving round was
-       needed, so the bound of about 400 nets was not put to the test
+     - The post-route route now routes the whole block again from its
+       route guides in one detailed route, with every net loaded, so the
+       number of opened nets no longer bounds it; the routes of about 40% of
+       the nets move, and closing Vt swaps on the routed database meet the
+       margins.
+     - Run 28: 146,794 nets routed, 0 violations, 4,947 s, 46.2 GB; closing
+       swaps to setup +10.5 ps and hold +6.0 ps, and revision A's sign-off
+       passes. The rounds of B and C moved no pin (runs 24, 28)
    * - 22
      - The integration notes give the top level B's 1.97% of the shared 3%
        drop budget. C at about 2.1% leaves 0.9%, so a top level built to the

@@ -9,8 +9,9 @@ phase-corrected as 16-bit I/Q, one sample per cycle. It is one flat ASAP7
 block with 18 SRAM macros, for 1.10 GHz (550 Mbaud), with a later 1.14 GHz
 revision by timing ECO and a 1.20 GHz speed grade. A mend of the channel
 estimator's reference port changed the RTL after all three revisions had
-been signed off, so the three are being laid out again from the mended RTL
-(run 27), and none of them is signed off at this commit.
+been signed off, so the three are laid out again from the mended RTL. At
+this commit revision A of the mended RTL is signed off (run 28); B's and
+C's rounds on it are built and not yet signed off.
 
 <img src="runs/fde_layout.png" alt="routed layout, cells coloured by unit, worst setup path" width="640">
 
@@ -30,44 +31,57 @@ an access that a pilot block overtakes keeps the word it has read and
 completes after the block, so it waits for one pilot block at most (517
 cycles at most from the request reaching the estimator). The RTL of commit
 9a5188a, which corrects two comments of it and gives the same synthesized
-netlist byte for byte, is the new netlist freeze. Each revision needs a new
-layout: a new base run and B's and C's rounds on it, each signed off again.
-Run 27 (runs/27-mended-base.rst) is that base run. The tables below give
-the figures of the layouts before the mend, which carry the fault: revisions
-A and B of release 1.0 and revision C of runs 24 and 25.
+netlist byte for byte, is the RTL of the new netlist freeze, with the flow
+of commit f90ff01 (post-route route of the whole block from its guides, and
+closing Vt swaps). Run 27 laid out the base to its post-route edits, and its
+post-route route in passes failed; run 28 (runs/28-mended-layout.rst)
+finished it with the new post-route stage and signed off revision A. The
+tables of revision A below give run 28's figures. The tables of revisions B
+and C give the figures of the layouts before the mend, which carry the
+fault: B of release 1.0 and C of runs 24 and 25.
 
 **Release 1.0 is commit 4994ce8**, as `make signoff` built both revisions
 from a clean checkout of it in run 22 (runs/22-release.rst): SIGNOFF PASS
 with `--release` for both sign-off configurations, and every own check of
-both revisions and their views passed. Run 22 rebuilt the databases of
-runs 20 and 21 bit for bit, so the figures below, which name run 20 (the
-base's clean rebuild and netlist freeze, commit fa296c8) or run 21 (ECO
-round 1 on run 20's database), are those of release 1.0 too. Earlier runs
-are listed in runs/runs.rst. This README's figures of revisions A and B
-were written in the commit that added run 22's record, and those of
-revision C in the commit that added run 25's record.
+both revisions and their views passed. Release 1.0 has the reference port
+fault. The scripts of its post-route route in passes are kept in
+`retired/post_route_passes/`, and run from a checkout of 4994ce8 or 33cc514.
+This README's figures of revision A were written in the commit after run
+28's record (f97c9a8); those of B and C before the mend in the commits that
+added the records of runs 22 and 25.
 
-### Revision A: base, 1.10 GHz (release 1.0, before the mend)
+### Revision A: base, 1.10 GHz (mended RTL, run 28)
 
 | Target | Specification | Result | Run |
 | --- | --- | --- | --- |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS with `--release`, 30 checks passed, `lock` and `record` compared; every own check passed | run 22 |
-| Core clock | 1.10 GHz (909 ps), slow corner, 5% OCV | setup +0.4 ps (slow), +249.1 ps (typical), +296.0 ps (fast), TNS 0 in `func`; `shift` +4,479.4 ps | run 20 |
-| Hold | 8 ps uncertainty, 5 ps beyond it at the fast corner | +14.4 ps (slow), +8.7 ps (typical), +6.7 ps (fast), in `func` and `shift` | run 20 |
-| Throughput | 1 sample per cycle | 1.0000 (bench run `workload`) | run 20 |
-| Latency | constant, at most 3,232 cycles | 2,185 / 2,697 / 3,209 cycles at P = 2 / 3 / 4, spread 0, bench clock 909 ps, on the RTL and the routed netlist | run 20 |
-| Function | every output against the model | 12 bench runs bit for bit, on the RTL and on the routed netlist | run 20 |
-| Coverage | 90% of lines and branches | 99.7% of lines, 99.3% of branches | run 20 |
-| Mutants | 85% of 30, 70% of 20 in control | 28 of 30, 14 of 20 | run 20 |
-| Size | about 50,000 cells (limit 150,000 after synthesis) | 136,934 after synthesis at W = 12; 145,835 routed, without taps and fill | run 20 |
-| Outline | 2.5:1, 52% at the floorplan | core 355.05 x 142.02 um (50,424 um2), die 365.85 x 146.34 um (53,538 um2); pinned | run 20 |
-| Utilization | | 51.9% at the floorplan, 57.6% routed (58.0% with taps) | run 20 |
-| SLVT share | at most 32% of cells | 0.5% (767 of 145,835 cells) | run 20 |
-| Clocks | clock-pin slew at most 60 ps; port registers within 30 ps of their mean | latency 411.9 ps, skew 103.6 ps, port skew 18.0 ps (slow, `shift`), clock-pin slew 45.2 ps (typical, sign-off), 52.8 ps worst at the slow corner (own check, every tree pin) | run 20 |
-| Macro clock lead | at least 60 ps at the fast corner | 63.7 to 90.8 ps (extracted) | run 20 |
-| Static IR drop | 3% per rail | 1.92% (VDD) and 1.85% (VSS) at the workload's 191.8 mW, worst at `u_ifft.u_dl1`; early estimate 2.80% / 2.98% | run 20 |
-| Routing | no overflow, no DRC | global route without overflow; detailed route clean; the post-route route rerouted 497 nets in five passes; sign-off routing, DRC and LVS pass | run 20 |
-| Rebuild | `make signoff` from a clean checkout | both revisions in 6 h 41 min 26 s wall time (run 22; the base alone 5 h 13 min in run 20), peak 46.0 GB (detailed route); every database bit for bit that of run 20 | runs 20, 22 |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed (antenna, rebuilt, levels, faults, record not applicable), the run with `--record` that wrote `fde`'s rows in `runs/signoff.csv`; not yet with `--release` | run 28 |
+| Core clock | 1.10 GHz (909 ps), slow corner, 5% OCV | setup +10.5 ps (slow), +257.0 ps (typical), +325.7 ps (fast), in `func` | run 28 |
+| Hold | 8 ps uncertainty, 5 ps beyond it at the fast corner | +8.9 ps (slow), +8.4 ps (typical), +6.0 ps (fast), in `func` and `shift` | run 28 |
+| Throughput | 1 sample per cycle | 1.0000 (bench run `workload`) | run 28 |
+| Latency | constant, at most 3,232 cycles | at most 3,209 cycles, spread 0, bench clock 909 ps, on the RTL (sign-off's bench runs); sign-off's gate-level runs on the routed netlist pass | run 28 |
+| Function | every output against the model | 12 bench runs bit for bit on the RTL; `gatesim` passes 24 items | run 28 |
+| Coverage | 90% of lines and branches | 99.8% of lines, 99.4% of branches | run 28 |
+| Mutants | 85% of 30, 70% of 20 in control | 28 of 30, 14 of 20 | run 28 |
+| Size | about 50,000 cells (limit 150,000 after synthesis) | 137,524 after synthesis at W = 12; 127,980 in sign-off's count (buffers and ties aside) | runs 27, 28 |
+| Outline | 2.5:1, 52% at the floorplan | core 355.05 x 142.02 um (50,424 um2), die 365.85 x 146.34 um (53,538 um2); pinned | run 28 |
+| Clocks | clock-pin slew at most 60 ps; port registers within 30 ps of their mean | `clk_core` insertion 391.7 to 488.8 ps (slow, flow's report), port skew 17.7 ps (slow, sign-off), clock-pin slew 32.5 ps (typical, sign-off) | run 28 |
+| Macro clock lead | at least 60 ps at the fast corner | 65.2 to 79.4 ps (extracted) | run 28 |
+| Static IR drop | 3% per rail | 1.92% (VDD) and 1.85% (VSS) at the workload's 192.0 mW, worst at `u_ifft.u_dl1.u_mem` | run 28 |
+| Routing | no overflow, no DRC | global route without overflow; detailed route clean; the post-route route of the whole block clean (0 violations); sign-off routing, DRC and LVS pass | runs 27, 28 |
+| Closing | Vt swaps on the routed database | 1 logic cell to SLVT, 10 registers to RVT: setup -1.4 to +10.5 ps, fast hold +4.1 to +6.0 ps | run 28 |
+| Rebuild | `make signoff` from a clean checkout | not run for the mended RTL | |
+
+### Revisions B and C of the mended RTL (rounds built, not signed off)
+
+Run 28 built round 1 of each on the new base with the unchanged round
+scripts. B at 877 ps: 115 LVT-to-SLVT swaps in five passes, setup +5.0 ps
+at the slow corner and hold +6.0 ps (`func`) and +7.2 ps (`shift`) at the
+fast corner on the round's report. C at 833 ps on B's database: 1,187 logic
+swaps, no register swap, none backed out in `shift`; setup +5.0 ps, hold
++6.0 / +7.2 ps on the round's report. B's sign-off run with `--record` was
+started as run 28 ended; its result lands with the next run record. C's
+sign-off, their own checks, latency at 877 and 833 ps and the views are
+still to do.
 
 ### Revision B: timing ECO, 1.14 GHz (release 1.0, before the mend)
 
@@ -113,91 +127,58 @@ wrote `fde-c`'s rows in `runs/signoff.csv`.
 
 ## Status
 
-No revision of this commit's RTL is signed off. The mended RTL passes the
-sign-off command's function checks: `signoff run signoff/fde.toml --only
-lock,design,bench,coverage,mutants` (12 bench runs at 909 ps, 99.8% of lines
-and 99.4% of branches, 28 of 30 mutants and 14 of 20 in control caught, the
-same eight survivors as below) and `signoff run signoff/fde_c.toml --only
-lock,design,bench` at 833 ps, and `make check-ref-port` passes. Run 27, the base's layout from the mended RTL, ran through detailed route (clean) and the post-route edits, but its post-route route ended after its six passes with 8 markers left, so no final database exists at this commit.
-
-Release 1.0 is commit 4994ce8. `make signoff` from a clean checkout of it,
-in the project's folder (run 22, runs/22-release.rst), ran without a stop in
-6 h 41 min 26 s and gave, with `--release`:
-
-- revision A, `signoff/fde.toml`: SIGNOFF PASS, 30 checks passed;
-- revision B, `signoff/fde_eco.toml`: SIGNOFF PASS, 30 checks passed;
-
-and every own check of both revisions, both revisions' views and their
-check passed. Release 1.0 has the reference port fault.
-
-Before the mend, run 25 signed off round 1 of revision C (run 24's database)
-with `signoff/fde_c.toml`: SIGNOFF PASS with 30 checks passed, after a first
-run with `--record` wrote its figures to `runs/signoff.csv`. Run 23 timed
-revision B at 833 ps: 469 endpoints fail by up to 39.0 ps. Round 1 closes
-them with 1,346 Vt swaps and no net opened, reaching +5.0 ps of setup at the
-slow corner and keeping +6.7 ps of hold at the fast corner in both modes,
-with 1.02% of the instances touched over B's and C's rounds. Its
-single-swap ranking stalled at 23 endpoints, because it refuses swaps that
-load other branches of their driver, and passes that swap a whole path's
-cells together cleared them. Release 1.1, the clean build of A, B and C
-from commit 33cc514, was not finished (run 26) and is not to be made, since
-it carries the fault. `signoff/pending` is empty.
+Closed at this commit: revision A of the mended RTL. `signoff run
+signoff/fde.toml --record` on run 28's database gave SIGNOFF PASS with 29
+checks passed and wrote `fde`'s rows of `runs/signoff.csv`. The function
+checks pass on the mended RTL for both sign-off configurations (`signoff
+run signoff/fde_c.toml --only lock,design,bench` at 833 ps, in run 27), and
+`make check-ref-port` passes.
 
 **Netlist freeze.** The base's final routed database and netlist as `make`
 builds them from the RTL and flow files of this commit (`build/flow/7_eco.odb`,
-`build/flow/7_eco.v`, run 27) are the start of B's round, and B's are the
+`build/flow/7_eco.v`, run 28) are the start of B's round, and B's are the
 start of C's. The RTL, the base's SDC (`constraints/fde.sdc`, `func.sdc`,
-`shift.sdc`), every file under `flow/` and the Makefile's stages stay as
-they are, so that `make` rebuilds that database exactly. Before the mend,
-three clean builds from the freeze of commit fa296c8 (runs 18, 20 and 22)
-gave the same databases bit for bit up to the post-route edits, and runs 20
-and 22 to the end. `signoff/frozen_base.sha256` lists those files' hashes
-(rewritten for the mended `rtl/chan_est.sv`), and the own check `make
-check-freeze` (also in `make ci`) fails on any change; it was seen to fail on
-a copy with one stage script changed (`make check-freeze-fault`).
-
-Before the mend, revision B was ECO round 1 on the frozen base (run 21,
-runs/21-eco-round1.rst, rebuilt bit for bit in run 22): 140 LVT-to-SLVT
-swaps close 877 ps with +5.0 ps of setup at the slow corner and keep hold at
-+6.7 ps at the fast corner, touching 0.10% of the instances with no net
-rerouted. Run 21 wrote this configuration's figures to `runs/signoff.csv`;
-the base's rows there were written from run 20's database by a sign-off run
-with `--record` (runs/20-clean-rebuild.rst). Run 22's release sign-off runs
-compared both configurations with those rows.
+`shift.sdc`), every file under `flow/`, `eco/common.tcl` (which the closing
+swaps source) and the Makefile's stages stay as they are, so that `make`
+rebuilds that database. `signoff/frozen_base.sha256` lists those files'
+hashes (76 entries, written for the flow of commit f90ff01), and the own
+check `make check-freeze` (also in `make ci`) fails on any change; it was
+seen to fail on a copy with one stage script changed (`make
+check-freeze-fault`). Before the mend, three clean builds from the freeze of
+commit fa296c8 (runs 18, 20 and 22) gave the same databases bit for bit; no
+clean build of the current freeze has run yet.
 
 Open, with their reasons:
 
-- Layout of the mended RTL. Run 27 (runs/27-mended-base.rst) lays out the
-  base again from it, at the pinned outline, pins, macro placement and
-  power grid. It routed cleanly in detailed route (0 violations, 46.3 GB); the post-route edits (105 cells added, 34 resized) left setup at +12.0 ps and hold at +8.0 ps on the flow's extraction, but the post-route route failed: two passes stopped on pins without access points (DRT-1231) and the check after pass 6 still found 8 markers between moved clock nets and set-aside nets. That is the next work, in the post-route route, before any sign-off. Still to do, in this order: revision A's sign-off
-  run with `--record` (its rows in `runs/signoff.csv` are those of the
-  layout before the mend), B's round on the new base and C's round on the
-  new B (`make eco-rounds`, `make c-rounds`, whose ranking scripts take the
-  failing endpoints of the database they start from), their sign-off runs
-  with `--record`, latency at each clock, the own checks, the views of the
-  three revisions, and the integration notes' figures. Whether the round
-  scripts, unchanged, close the new layout is not known yet.
+- Revisions B and C of the mended RTL: rounds built (run 28), sign-off runs
+  with `--record` not finished (B's started at the end of run 28, C's not
+  started: two sign-off runs side by side fill the machine), latency at 877
+  and 833 ps, own checks of B and C, the views of the three revisions, and
+  the integration notes' figures, which are still those of the layouts
+  before the mend.
+- Own checks of revision A on run 28's database: started beside B's
+  sign-off run at the end of run 28; their results are not in this README
+  yet, and the table below gives those of run 20.
+- The post-route route's guard against a net without guides was not seen to
+  fail on a damaged database: the try in run 28 ran beside the main route,
+  its damaging script crashed before the damage, and the route it then
+  started was stopped by the kernel for memory.
 - Release of the mended design: `make signoff` from a clean checkout with
   `--release` at every level has not been run. Release 1.1 of commit 33cc514
   (run 26) was not finished and is not to be made, since it carries the
-  reference port fault.
-- Wall time of `make signoff`: 6 h 41 min 26 s for A and B in run 22, and
-  at run 26's machine speed about 8 h 45 min for A, B and C, more than a
-  session. Two sign-off runs side by side filled the machine's 49.5 GB and
-  the kernel killed one (run 25), so the recipe (`scripts/release.sh`) runs
-  the three sign-off runs one after another, about 48 to 56 minutes each,
-  with the rounds of B and C and the own checks and views beside them. It
-  has not run from a clean checkout to the end.
-- Routing memory: detailed route peaks at 46.3 GB and the post-route
-  route's first pass at 38.4 GB (run 27; 46.7 and 42.1 GB in run 23),
-  above the 36 GB aimed at, on a machine of 49.5 GB without swap, so nothing
-  else may run beside them. Thread count and allocator were ruled out
+  reference port fault. The release recipe (`scripts/release.sh`) runs the
+  three sign-off runs one after another, about 45 to 56 minutes each; at run
+  26's machine speed the whole recipe needs about 8 h 45 min, more than a
+  session.
+- Routing memory: detailed route peaks at 46.3 GB and the post-route route,
+  which now routes the whole block, at 46.2 GB (runs 27 and 28), above the
+  36 GB aimed at, on a machine of 49.5 GB without swap, so nothing else may
+  run beside them. Thread count and allocator were ruled out
   (runs/16-rebuild.rst).
-- The post-route route takes at most six passes. Its checks find markers
-  between clock nets that the router moved as loaded neighbours and nets it
-  had set aside, and the router can stop on a pin without an access point
-  (DRT-1231) on a net that no pass opened, which hands that net to the next
-  pass. Run 27 needed more than six: it failed with 8 markers after pass 6.
+- The post-route route moves the routes of about 40% of the nets (59,728 of
+  146,689 in run 28), so the slack of the edits is not kept; the closing
+  swaps make up for it, and a round that moved pins would need the same
+  route and swaps.
 
 ## Own checks
 
@@ -314,7 +295,8 @@ floorplan check. The stages are `make synth`,
 post-route repair: edits with extracted parasitics and an incremental global
 route of the nets they changed, then one detailed route of the whole block
 from its route guides, which fails on any violation or unrouted net left,
-and fill), `gds` and `picture`, each saving its database under `build/flow/` and rerun only when
+and fill, then closing Vt swaps timed on that database's extraction, which
+fail below 0 ps of setup or 5 ps of hold), `gds` and `picture`, each saving its database under `build/flow/` and rerun only when
 the content of its inputs changes. Every stage appends its wall time and peak
 memory to `build/flow/stage_times.txt`. The sign-off command and the own
 checks read the post-route database (`build/flow/7_eco`).
@@ -329,8 +311,8 @@ route runs beside any sign-off run. The recipe samples the machine's
 memory in use and each sign-off run's process tree every 10 s
 (`scripts/memory_log.py`, `build/release/memory.txt`). Measured peaks, in
 GB of 10^6 kB on a machine of 49.5 GB (48,327 MiB) without swap: detailed
-route 46.7 GB and the post-route route's first pass 42.1 GB (largest
-process, run 23); one sign-off run alone 28.9 GB on the machine, with its
+route 46.3 GB and the post-route route 46.2 GB (largest process, runs 27
+and 28); one sign-off run alone 28.9 GB on the machine, with its
 largest process at 19.0 to 22.4 GB (runs 21 and 25); two sign-off runs
 side by side 49.5 GB, the whole machine, when the kernel killed one of
 them (run 25). Run 22
