@@ -13,8 +13,11 @@ port was then mended, so that frames of one pilot block with short gaps can
 no longer hold a REF access beyond the bound that the interface
 specification gives (section Where requests meet). The three revisions are
 being laid out again from the mended RTL on the same outline, pins, macro
-placement and power grid, and until that layout is signed off the figures
-in these notes are those of the layouts before the mend.
+placement and power grid. Revision A of the mended RTL is signed off (run
+28: setup +10.5 ps at the slow corner, hold +6.0 ps at the fast corner,
+192.0 mW on the workload, static drop 1.92% on VDD and 1.85% on VSS);
+revisions B and C of it are not yet signed off. The other figures in these
+notes are those of the layouts before the mend.
 
 Positions below are in um from the block's lower left corner, in orientation
 R0, and are taken from the frozen base's database (run 20).
