@@ -156,9 +156,22 @@ Open, with their reasons:
   and 833 ps, own checks of B and C, the views of the three revisions, and
   the integration notes' figures, which are still those of the layouts
   before the mend.
-- Own checks of revision A on run 28's database: started beside B's
-  sign-off run at the end of run 28; their results are not in this README
-  yet, and the table below gives those of run 20.
+- Own checks of revision A on run 28's database (`make -k own-checks`,
+  beside B's sign-off run): `check-clock-slew` fails, with 16 pin-corners
+  over 60 ps in `func` (worst 82.5 ps at `clock_split_48/A`, then
+  `clkbuf_7_61__f_clk_core_regs/A` and `wire4822/A` at 72 to 74 ps), all
+  inputs of buffers inside the tree, none a register's clock pin. The same
+  check on the routed database before the post-route stage (`6_final`)
+  gives 18, so they come from the tree and its route in run 27, not from
+  the post-route route; sign-off's `clocks` check, which reads register
+  clock pins at the typical corner, passes at 32.5 ps. Mending them needs a
+  change that moves pins (larger drivers or split nets) and so another
+  post-route route. The other own checks pass: `check-freeze` (76 entries),
+  `check-xstate` (6,000 cycles), utilization 52.1% at the floorplan and
+  57.7% routed, Vt mix 0.5% SLVT (748 of 145,857; 10 RVT), scan shift
+  through 16 chains (longest 1,352 flops), early drop estimate 2.58% (VDD)
+  and 2.90% (VSS) at global route. The table below gives run 20's figures
+  before the mend.
 - The post-route route's guard against a net without guides was not seen to
   fail on a damaged database: the try in run 28 ran beside the main route,
   its damaging script crashed before the damage, and the route it then
