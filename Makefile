@@ -114,8 +114,9 @@ check-freeze:
 
 # the same check on a copy with one stage script changed by a comment line, which must fail
 check-freeze-fault:
-	rm -rf build/freeze_fault && mkdir -p build/freeze_fault/signoff build/freeze_fault/constraints
+	rm -rf build/freeze_fault && mkdir -p build/freeze_fault/signoff build/freeze_fault/constraints build/freeze_fault/eco
 	cp -r rtl flow Makefile build/freeze_fault/
+	cp eco/common.tcl build/freeze_fault/eco/
 	cp constraints/fde.sdc constraints/func.sdc constraints/shift.sdc build/freeze_fault/constraints/
 	cp signoff/frozen_base.sha256 build/freeze_fault/signoff/
 	python3 scripts/check_freeze.py --root build/freeze_fault
