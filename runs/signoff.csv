@@ -19,34 +19,34 @@ fde,wire_length_um,670257
 fde-c,bench_latency_cycles,3209
 fde-c,bench_latency_spread_cycles,0
 fde-c,bench_samples_per_cycle,1
-fde-c,cell_area_um2,20819.9
+fde-c,cell_area_um2,20853.9
 fde-c,core_area_um2,50424.2
 fde-c,die_area_um2,53538.5
 fde-c,die_aspect,2.5
-fde-c,excepted_endpoints,2934
+fde-c,excepted_endpoints,2936
 fde-c,exceptions,10
-fde-c,hold_slack_ns,0.006684
+fde-c,hold_slack_ns,0.006024
 fde-c,max_delays_ns,10.833
 fde-c,period_ns,0.833
-fde-c,power_mw,202.817
-fde-c,setup_slack_ns,0.005017
-fde-c,synth_cells,145835
-fde-c,timed_endpoints,84944
-fde-c,wire_length_um,675154
+fde-c,power_mw,202.97
+fde-c,setup_slack_ns,0.005021
+fde-c,synth_cells,145857
+fde-c,timed_endpoints,84948
+fde-c,wire_length_um,670257
 fde-eco,bench_latency_cycles,3209
 fde-eco,bench_latency_spread_cycles,0
 fde-eco,bench_samples_per_cycle,1
-fde-eco,cell_area_um2,20819.9
+fde-eco,cell_area_um2,20853.9
 fde-eco,core_area_um2,50424.2
 fde-eco,die_area_um2,53538.5
 fde-eco,die_aspect,2.5
-fde-eco,excepted_endpoints,2934
+fde-eco,excepted_endpoints,2936
 fde-eco,exceptions,10
-fde-eco,hold_slack_ns,0.006684
+fde-eco,hold_slack_ns,0.006024
 fde-eco,max_delays_ns,10.877
 fde-eco,period_ns,0.877
-fde-eco,power_mw,196.225
-fde-eco,setup_slack_ns,0.005014
-fde-eco,synth_cells,145835
-fde-eco,timed_endpoints,84944
-fde-eco,wire_length_um,675154
+fde-eco,power_mw,196.373
+fde-eco,setup_slack_ns,0.005016
+fde-eco,synth_cells,145857
+fde-eco,timed_endpoints,84948
+fde-eco,wire_length_um,670257
