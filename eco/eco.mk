@@ -12,9 +12,19 @@ ECO_TIME = /usr/bin/time -a -o $(ECO)/stage_times.txt -f "%C | %e s | %M kB"
 eco-rounds: $(ECO_FINAL).odb $(ECO_FINAL)_timing.rpt
 eco-gds: $(ECO_FINAL).gds
 
+# The rounds' content stamps leave out each SPEF's date line: extraction writes the time into it, so a report
+# written again (its rule goes by file dates, and a fresh checkout dates every script anew) would otherwise redo
+# every round after it with the same result.
+define stamp_spef
+@mkdir -p $(@D)
+@(for f in $(filter-out FORCE,$^); do case $$f in *.spef) grep -av '^\*DATE ' $$f;; *) cat $$f;; esac; done; \
+	echo "$(STAMP_SETTINGS)") | sha256sum > $@.new
+@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
 $(ECO)/round1/edit.stamp: eco/round1.tcl eco/common.tcl $(TIMING_SETUP) constraints/func_877.sdc \
 		$(FINAL).odb $(FINAL).spef FORCE
-	$(stamp)
+	$(stamp_spef)
 
 # Vt swaps alone, which leave every wire as it is
 $(ECO)/round1/7_eco.odb $(ECO)/round1/7_eco.def $(ECO)/round1/7_eco.v: $(ECO)/round1/edit.stamp

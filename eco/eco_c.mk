@@ -24,7 +24,7 @@ c-gds: $(ECO_C_FINAL).gds
 
 $(ECO_C)/round1/edit.stamp: eco/c_round1.tcl eco/c_common.tcl eco/common.tcl $(TIMING_SETUP) constraints/func_833.sdc \
 		$(ECO_FINAL).odb $(ECO_FINAL).spef FORCE
-	$(stamp)
+	$(stamp_spef)
 
 # Vt swaps alone, which leave every wire as it is
 $(ECO_C)/round1/7_eco.odb $(ECO_C)/round1/7_eco.def $(ECO_C)/round1/7_eco.v: $(ECO_C)/round1/edit.stamp
