@@ -203,9 +203,10 @@ changed for each.
        chosen, with the reach of Vt swaps on each class. Instances touched
        count across B's and C's rounds. Gates and buffers may be copied,
        registers never.
-     - The 833 ps picture by class (run 23); round 1's touched count over
-       B and C, 1,486 (1.02%), by ``c-check-held`` (run 24), and no
-       register swapped or copied (``frozen`` clock tree unchanged, run 25)
+     - The 833 ps picture by class (run 23); on the mended layout, round
+       1's touched count over B and C, 1,302 (0.89%), by ``c-check-held``,
+       and no register swapped or copied (``frozen`` clock tree unchanged),
+       run 29
    * - 20
      - Hold read +5.0 ps at the fast corner before rerouting and +3.2 ps in
        sign-off after it (run 14). A pin-moving change accepted at 5 ps can
@@ -215,9 +216,9 @@ changed for each.
      - Swaps keep 6 ps and pin-moving changes 8 ps of hold at the fast
        corner. Hold is timed in ``func`` and ``shift`` after each round, and
        a change that leaves an endpoint below the target is backed out.
-     - Hold in ``func`` and ``shift`` at the fast corner in round 1's
-       report (+6.7 ps, none backed out, run 24) and in its sign-off
-       (+6.7 ps, run 25); round 1 moved no pin and routed nothing
+     - Hold in ``func`` and ``shift`` at the fast corner in C's round 1
+       report (+6.0 ps, none backed out, run 28) and in its sign-off
+       (+6.0 ps, run 29); round 1 moved no pin and routed nothing
    * - 21
      - The post-route route closed 401 opened nets with about 92 moved
        neighbours in five of its six passes, at 42.5 GB in pass 1. A change
@@ -230,7 +231,8 @@ changed for each.
        margins.
      - Run 28: 146,794 nets routed, 0 violations, 4,947 s, 46.2 GB; closing
        swaps to setup +10.5 ps and hold +6.0 ps, and revision A's sign-off
-       passes. The rounds of B and C moved no pin (runs 24, 28)
+       passes, and B's and C's (run 29). The rounds of B and C moved no pin
+       (run 28)
    * - 22
      - The integration notes give the top level B's 1.97% of the shared 3%
        drop budget. C at about 2.1% leaves 0.9%, so a top level built to the
@@ -239,7 +241,7 @@ changed for each.
      - The integration notes give C's measured drop and the top level's
        allowance for it.
      - Revision C's sign-off ``ir`` figure, 2.03% (VDD) and 1.95% (VSS)
-       (run 25), and the drop table and revision C section of the
+       (run 29), and the drop table and revision C section of the
        integration notes, which leave the top level 0.97% and 1.05%
 
 Review of the reference port change

@@ -4,23 +4,17 @@ Integration notes
 Luderick-FDE is delivered as one hard block, ``fde``, closed flat in ASAP7
 with its 18 memories inside. The demodulator places four instances, one per
 wideband carrier, and each works alone with its own sample streams, register
-port and resets. Two revisions were delivered in release 1.0 on one
-outline, pin placement and power grid: revision A, the base at 1.10 GHz, and
-revision B, which reaches 1.14 GHz by a timing ECO on revision A's routed
-database. Revision C, a 1.20 GHz speed grade by timing ECO on revision B,
-was signed off (run 25) and not released. The channel estimator's reference
-port was then mended, so that frames of one pilot block with short gaps can
-no longer hold a REF access beyond the bound that the interface
-specification gives (section Where requests meet). The three revisions are
-being laid out again from the mended RTL on the same outline, pins, macro
-placement and power grid. Revision A of the mended RTL is signed off (run
-28: setup +10.5 ps at the slow corner, hold +6.0 ps at the fast corner,
-192.0 mW on the workload, static drop 1.92% on VDD and 1.85% on VSS);
-revisions B and C of it are not yet signed off. The other figures in these
-notes are those of the layouts before the mend.
+port and resets. Three revisions share one outline, pin placement, macro
+placement and power grid: revision A, the base at 1.10 GHz, revision B,
+which reaches 1.14 GHz by a timing ECO on revision A's routed database, and
+revision C, a 1.20 GHz speed grade by timing ECO on revision B's. All three
+are laid out from the RTL with the mended reference port, whose REF access
+waits for at most one pilot block (interface specification, section Where
+requests meet), and are signed off (revision A in run 28, B and C in run
+29). Release 1.0 (revisions A and B, commit 4994ce8) predates that mend.
 
 Positions below are in um from the block's lower left corner, in orientation
-R0, and are taken from the frozen base's database (run 20).
+R0, and are taken from revision A's routed database (run 28).
 
 Outline and pins
 ----------------
@@ -162,35 +156,35 @@ own drop up to the straps must stay within what the block leaves.
    :header-rows: 1
 
    * - Rail
-     - Revision A (run 20)
+     - Revision A (run 28)
      - Left to the top level
-     - Revision B (run 21)
+     - Revision B (run 29)
      - Left to the top level
-     - Revision C (run 25)
+     - Revision C (run 29)
      - Left to the top level
    * - VDD
      - 1.92% (13.5 mV)
      - 1.08%
-     - 1.97% (13.8 mV)
-     - 1.03%
+     - 1.96% (13.7 mV)
+     - 1.04%
      - 2.03% (14.2 mV)
      - 0.97%
    * - VSS
-     - 1.85%
+     - 1.85% (12.9 mV)
      - 1.15%
      - 1.89% (13.2 mV)
      - 1.11%
      - 1.95% (13.6 mV)
      - 1.05%
 
-Each revision's sign-off took these figures at its workload power: 191.8 mW
-for revision A, 196.2 mW for revision B and 202.8 mW for revision C, with
+Each revision's sign-off took these figures at its workload power: 192.0 mW
+for revision A, 196.4 mW for revision B and 203.0 mW for revision C, with
 the worst point at ``u_ifft.u_dl1`` in all three. The drop grows with the
 clock and with the SLVT cells' leakage, so a top level must budget for the
 revision it takes: one built to revision B's allowance exceeds 3% with
 revision C by 0.06 points on each rail. The project's early estimate at
 global route, which uses the specification's memory power and a default
-activity, reads 2.80% (VDD) and 2.98% (VSS) on the same grid (run 20). The
+activity, reads 2.58% (VDD) and 2.90% (VSS) on the same grid (run 29). The
 block contains no decap cells, and dynamic drop has not been analysed.
 
 Clocks and port timing
@@ -221,10 +215,10 @@ path between them is bounded there by one ``clk_core`` period with no hold
 check. Timing assumes 5% on-chip variation on cells and nets, and 10% on the
 memories, which have a typical view only.
 
-The flow's clock report on the frozen base's database (run 20) gives the
+The flow's clock report on revision A's routed database (run 28) gives the
 insertion delay below, as late arrival with its 5% derate. The port
-registers are those on paths with a port budget. Revision B changes no
-clock cell or clock net, so its tree is the same.
+registers are those on paths with a port budget. Revisions B and C change
+no clock cell or clock net, so their tree is the same.
 
 .. list-table::
    :header-rows: 1
@@ -239,42 +233,45 @@ clock cell or clock net, so its tree is the same.
      - Furthest from it (ps)
    * - ``clk_core``
      - slow
-     - 20,275
-     - 415.8 to 527.1
-     - 445.4
+     - 20,276
+     - 391.7 to 488.8
+     - 422.7
      - 91
-     - 439.5
-     - 12.9
+     - 415.4
+     - 14.5
    * - ``clk_core``
      - fast
-     - 20,275
-     - 264.3 to 337.1
-     - 284.8
+     - 20,276
+     - 249.7 to 312.7
+     - 271.4
      - 91
-     - 282.9
-     - 8.6
+     - 267.5
+     - 12.5
    * - ``clk_reg``
      - slow
      - 350
-     - 109.6 to 113.8
-     - 111.8
+     - 109.3 to 113.5
+     - 111.4
      - 80
-     - 112.2
-     - 1.6
+     - 111.7
+     - 1.5
    * - ``clk_reg``
      - fast
      - 350
-     - 63.4 to 67.3
-     - 65.2
+     - 63.1 to 67.4
+     - 65.1
      - 80
-     - 65.8
-     - 1.6
+     - 65.3
+     - 1.4
 
-Sign-off of run 20 reads a ``clk_core`` latency of 411.9 ps at the slow
-corner and a skew of 103.6 ps, and finds the port registers within 18.0 ps
-of their mean arrival, against a limit of 30 ps. The worst clock-pin slew is
-52.8 ps at the slow corner by the project's own check of every tree pin and
-45.2 ps at the typical corner in sign-off, against a limit of 60 ps. In the
+Sign-off of runs 28 and 29 reads a ``clk_core`` latency of 390.0 ps at the
+slow corner and a skew of 91.1 ps in all three revisions, and finds the port
+registers within 17.7 ps of their mean arrival, against a limit of 30 ps.
+The worst slew at a register's clock pin is 32.5 ps at the typical corner
+in sign-off, against a limit of 60 ps. The project's own check of every
+tree pin finds six buffer inputs over that limit at the slow corner, up to
+82.2 ps at ``clock_split_48/A``, on long upper-level nets of the tree
+(run 29), so the tree misses the limit there. In the
 top level's tree, each instance's ``clk_core`` pin is a sink whose port
 registers follow it by their mean arrival above, and the Liberty view of each
 corner carries the block's clock tree path for it.
@@ -461,7 +458,7 @@ Scan
 ----
 
 The block has full scan in 16 chains. Every flip-flop is on a chain except
-the four stages of the two reset synchronizers (run 20). The chains shift
+the four stages of the two reset synchronizers (run 28). The chains shift
 with ``scan_en`` and ``scan_mode`` high, at up to 100 MHz on both clocks. In
 shift mode the reset synchronizers are bypassed and the reset ports drive
 their flip-flops directly. The kit's scan flip-flop has an inverted output
@@ -475,12 +472,12 @@ only, so a chain of odd length inverts.
      - Clock
      - Flip-flops
      - Inverting
-   * - 0 to 2, 10 to 14
+   * - 0 to 3, 10 to 14
      - ``scan_in[N]`` to ``scan_out[N]``
      - ``clk_core``
      - 1,352
      - no
-   * - 3 to 9
+   * - 4 to 9
      - ``scan_in[N]`` to ``scan_out[N]``
      - ``clk_core``
      - 1,351
@@ -491,8 +488,9 @@ only, so a chain of odd length inverts.
      - 348
      - no
 
-The lengths are those of run 20's netlist, where the project's shift
-simulation passed data through all 16 chains, as it did on run 21's. Only the ``func`` and
+The lengths are those of run 28's netlist, where the project's shift
+simulation passed data through all 16 chains, as it did on the netlists of
+revisions B and C (run 29). Only the ``func`` and
 ``shift`` modes are timed, so capture (``scan_en`` low with ``scan_mode``
 high) is not signed off, and no test patterns are delivered.
 
@@ -530,21 +528,19 @@ typical-only models and is an estimate.
 Revisions
 ---------
 
-Revisions A and B are delivered as release 1.0, commit 4994ce8: ``make
-signoff`` from a clean checkout of it (run 22) rebuilt revision A and
-revision B to GDS, bit for bit as runs 20 and 21 built them, and both
-sign-off configurations gave SIGNOFF PASS with ``--release``; every own
-check and both revisions' views passed. The figures below name run 20 or
-run 21 and hold for release 1.0.
+All three revisions are built from the RTL and flow of the current netlist
+freeze and signed off with SIGNOFF PASS, each with its own configuration
+and its figures recorded. None of them has yet been rebuilt and signed off
+from a clean checkout with ``--release``. Release 1.0 (commit 4994ce8)
+holds revisions A and B of the RTL before the reference port mend.
 
 Revision A
 ~~~~~~~~~~
 
-Revision A is the base at 1.10 GHz, built by ``make`` from a clean checkout
-of commit fa296c8 (run 20), which signed off with SIGNOFF PASS, 29 checks
-passed, and every own check passed. Its routed database and netlist are
-frozen: they are the start of revision B, and its views are written from
-them.
+Revision A is the base at 1.10 GHz (``signoff/fde.toml``). Its routed
+database and netlist are frozen: they are the start of revision B, and its
+views are written from them. The flow closes it by Vt swaps on the routed
+database, one logic cell to SLVT and ten registers to RVT for hold.
 
 .. list-table::
    :header-rows: 1
@@ -552,36 +548,47 @@ them.
    * - Figure
      - Value
      - Run
+   * - Sign-off
+     - SIGNOFF PASS, 29 checks passed, figures recorded
+     - run 28
    * - Setup slack in ``func`` (909 ps)
-     - +0.4 ps slow, +249.1 ps typical, +296.0 ps fast, TNS 0
-     - run 20
+     - +10.5 ps slow, +257.0 ps typical, +325.7 ps fast, TNS 0
+     - run 28
    * - Hold slack in ``func`` and ``shift``
-     - +14.4 ps slow, +8.7 ps typical, +6.7 ps fast
-     - run 20
+     - +8.9 ps slow, +8.4 ps typical, +6.0 ps fast
+     - run 28
    * - Cells, without taps and fill
-     - 145,835, of which 767 (0.5%) SLVT
-     - run 20
+     - 145,857, of which 748 (0.5%) SLVT and 10 RVT
+     - run 29
    * - Utilization
-     - 57.6% routed, 58.0% with taps
-     - run 20
+     - 57.7% routed, 58.1% with taps
+     - run 29
+   * - Power (workload, typical corner)
+     - 192.0 mW: 114.9 mW internal, 10.5 mW switching and 2.6 mW leakage from Liberty, and 64.0 mW of memory power that the specification states and Liberty lacks; 17.9 mW of it in the clock tree
+     - run 28
    * - Static drop
      - 1.92% (VDD), 1.85% (VSS)
-     - run 20
+     - run 28
    * - Throughput
      - 1 sample per cycle
-     - run 20
+     - run 28
    * - Latency at P = 2, 3, 4 (bench clock 909 ps)
      - 2,185, 2,697 and 3,209 cycles, constant
-     - run 20
+     - run 28
    * - Routing, DRC and LVS
      - No rule marker, short or open
-     - run 20
+     - run 28
+   * - Hand-off views
+     - 506 Liberty arcs within 0.002 ps of flat timing at each corner (tolerance 2 ps)
+     - run 29
 
 Its known limits:
 
-- Its setup margin at the slow corner is only +0.4 ps; the block meets
-  1.10 GHz with 27.3 ps of uncertainty (3% of the period, rounded up) and no
-  more.
+- The block meets 1.10 GHz with 27.3 ps of setup uncertainty (3% of the
+  period, rounded up) and +10.5 ps of slack at the slow corner.
+- Six clock-tree buffer inputs exceed the 60 ps slew limit at the slow
+  corner (up to 82.2 ps), as described under Clocks and port timing. The
+  registers' clock pins meet it.
 - Sign-off finds no antenna rules in the kit, so antennas are not checked.
 - Flat timing with the top level, dynamic drop and timing in capture mode
   have not been run.
@@ -602,8 +609,8 @@ ports, pins, outline, clock tree and the M8, V8 and M9 layers are
 unchanged. Its port budgets follow the period as given under Clocks and
 port timing.
 
-Round 1 swaps 140 cells from LVT to SLVT on the failing paths and moves no
-cell, so no wire changed (run 21).
+Round 1 swaps 115 cells from LVT to SLVT on the failing paths and moves no
+cell, so no wire changed (run 28).
 
 .. list-table::
    :header-rows: 1
@@ -612,29 +619,32 @@ cell, so no wire changed (run 21).
      - Value
      - Run
    * - Sign-off
-     - SIGNOFF PASS with ``--release``, 30 checks passed, compared with run 21's recorded figures; every own check passed
-     - run 22
+     - SIGNOFF PASS, 29 checks passed, figures recorded
+     - run 29
    * - Setup slack in ``func`` (877 ps)
-     - setup +5.0 ps (slow), +229.9 ps (typical), +276.8 ps (fast), TNS 0 in ``func`` at 877 ps; ``shift`` +4,479.4 ps
-     - run 21
+     - +5.0 ps slow, +234.6 ps typical, +306.5 ps fast, TNS 0
+     - run 29
    * - Hold slack in ``func`` and ``shift``
-     - +14.4 ps (slow), +8.7 ps (typical), +6.7 ps (fast), in ``func`` and ``shift``
-     - run 21
+     - +8.9 ps slow, +8.4 ps typical, +6.0 ps fast
+     - run 29
    * - Instances touched
-     - 140 of 145,853 (0.10%), all Vt swaps
-     - run 21
+     - 115 of 145,875 (0.08%), all Vt swaps
+     - run 29
    * - SLVT cells
-     - 907 of 145,835 (0.6%)
-     - run 21
+     - 863 of 145,857 (0.6%)
+     - run 29
    * - Power (workload, typical corner)
-     - 196.2 mW: 118.9 mW internal, 10.7 mW switching and 2.6 mW leakage from Liberty, and 64.0 mW of memory power that the specification states and Liberty lacks; by group 18.5 mW clock, 20.2 mW registers, 5.1 mW logic, 152.5 mW macros
-     - run 25
+     - 196.4 mW: 119.0 mW internal, 10.8 mW switching and 2.6 mW leakage from Liberty, and 64.0 mW of stated memory power; 18.6 mW of it in the clock tree
+     - run 29
    * - Static drop
-     - 1.97% (VDD) and 1.89% (VSS) at the workload's 196.2 mW
-     - run 21
+     - 1.96% (VDD) and 1.89% (VSS)
+     - run 29
    * - Latency at P = 2, 3, 4 (bench clock 877 ps)
-     - 2,185 / 2,697 / 3,209 cycles at P = 2 / 3 / 4, spread 0, bench clock 877 ps, on the RTL and the round's netlist
-     - run 21
+     - 2,185, 2,697 and 3,209 cycles, spread 0, on the RTL and by gate-level simulation of the final netlist from four initial states
+     - run 29
+   * - Hand-off views
+     - 506 Liberty arcs within 0.002 ps of flat timing at each corner
+     - run 29
 
 Its known limits: those of revision A, and its setup margin at the slow
 corner is +5.0 ps at 877 ps.
@@ -650,13 +660,11 @@ period (333 ps on the inputs and 375 ps on the outputs, in the table under
 Clocks and port timing), its power and its drop. The outline, pins, supply
 grid, clock tree, register map, latency in cycles and the ``shift`` mode
 are those of revisions A and B, and its views are written from its own
-database (``make views-c``, under ``build/views/c``).
+database (``make views-c``, under ``build/views/c``). No release holds it
+yet.
 
-Revision B's database fails 833 ps at 469 endpoints by up to 39.0 ps
-(run 23), all of them register to register inside the block. Round 1 of
-revision C swaps 1,346 cells from LVT to SLVT and moves no cell, so no wire
-changed (run 24). Its full sign-off passed every check in run 25, which
-wrote its figures to the record; no release holds it yet.
+Round 1 swaps 1,187 logic cells from LVT to SLVT and moves no cell, so no
+wire changed (run 28).
 
 .. list-table::
    :header-rows: 1
@@ -665,44 +673,39 @@ wrote its figures to the record; no release holds it yet.
      - Value
      - Run
    * - Sign-off
-     - every check passed (29), figures recorded
-     - run 25
+     - SIGNOFF PASS, 29 checks passed, figures recorded
+     - run 29
    * - Setup slack in ``func`` (833 ps)
-     - +5.0 ps (slow), +203.5 ps (typical), +250.4 ps (fast), TNS 0; ``shift`` +4,479.4 ps
-     - run 25
+     - +5.0 ps slow, +199.7 ps typical, +280.1 ps fast, TNS 0
+     - run 29
    * - Hold slack in ``func`` and ``shift``
-     - +14.4 ps (slow), +8.7 ps (typical), +6.7 ps (fast)
-     - run 25
-   * - Clocks
-     - latency 411.9 ps, skew 103.6 ps, port skew 18.0 ps (slow, ``shift``; 12.8 ps in ``func``), clock-pin slew 45.2 ps (typical), as revision B
-     - run 25
+     - +8.9 ps slow, +8.4 ps typical, +6.0 ps fast
+     - run 29
    * - Instances touched over B's and C's rounds
-     - 1,486 of 145,853 (1.02%), all Vt swaps
-     - run 24
+     - 1,302 of 145,875 (0.89%), all Vt swaps
+     - run 29
    * - SLVT cells
-     - 2,253 of 145,835 (1.5%)
-     - run 24
+     - 2,050 of 145,857 (1.4%)
+     - run 29
    * - Power (workload, typical corner)
-     - 202.8 mW: 125.1 mW internal, 11.2 mW switching and 2.6 mW leakage from Liberty, and 64.0 mW of memory power that the specification states and Liberty lacks; by group 19.4 mW clock, 21.2 mW registers, 5.2 mW logic, 157.1 mW macros
-     - run 25
+     - 203.0 mW: 125.2 mW internal, 11.2 mW switching and 2.6 mW leakage from Liberty, and 64.0 mW of stated memory power; 19.5 mW of it in the clock tree
+     - run 29
    * - Static drop
      - 2.03% (VDD, 14.2 mV) and 1.95% (VSS, 13.6 mV), worst at ``u_ifft.u_dl1``
-     - run 25
+     - run 29
    * - Latency at P = 2, 3, 4 (bench clock 833 ps)
-     - 2,185 / 2,697 / 3,209 cycles, spread 0, on the RTL and by gate-level simulation of the final netlist from four initial states
-     - run 25
+     - 2,185, 2,697 and 3,209 cycles, spread 0, on the RTL and by gate-level simulation of the final netlist from four initial states
+     - run 29
    * - Hand-off views
-     - 506 Liberty arcs within 0.003 ps of flat timing at each corner (tolerance 2 ps); the check fails on an arc moved by 20 ps
-     - run 25
+     - 506 Liberty arcs within 0.002 ps of flat timing at each corner
+     - run 29
 
-The drop rises with the clock: 2.03% against revision B's 1.97% on VDD, so
-a top level that takes revision C has 0.97% (VDD) and 1.05% (VSS) of the
-shared 3% for its own drop up to the block's M9 straps, against 1.03% and
-1.11% beside revision B. A top level built to revision B's figures must be
-checked again against these.
+The drop rises with the clock, so a top level that takes revision C has
+0.97% (VDD) and 1.05% (VSS) of the shared 3% for its own drop up to the
+block's M9 straps, against 1.04% and 1.11% beside revision B. A top level
+built to revision B's figures must be checked again against these.
 
 Its known limits: those of revision A, and its setup margin at the slow
-corner is +5.0 ps at 833 ps. The worst slew at the slow corner is 317.6 ps
-against the limit of 320 ps, on the same pin as in revision B.
-Paths through the memories rest on their typical-only timing views, and
-their power on the specification's figures, so both are estimates.
+corner is +5.0 ps at 833 ps. Paths through the memories rest on their
+typical-only timing views, and their power on the specification's figures,
+so both are estimates.

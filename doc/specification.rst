@@ -776,7 +776,11 @@ gated registers are brought to the mean arrival of the free ones by repeaters
 ahead of the clock-gate tree. The registers on port paths, which include the
 ends of the scan chains, are brought within 15 ps of their mean by moving a
 late one above its leaf buffer or giving an early one delay buffers of its
-own.
+own. In the layout of run 28 six tree-buffer inputs still read 61.8 to
+82.2 ps at the slow corner: four loads of one upper-level net, whose largest
+driver has 392 um of wire to them, one of another, and the input of a driver
+copy added after routing. Those nets have more than half of their loads
+slow, so they were not shared. Every register's clock pin meets the limit.
 
 The 18 macros are clocked from an early branch, 65.2 to 79.4 ps ahead of
 their neighbouring registers at the fast corner and 90.9 to 120.5 ps at the

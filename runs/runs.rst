@@ -289,3 +289,12 @@ stage.
      - 0 (sign-off)
      - 20,854
      - 28-mended-layout.rst
+   * - Revisions B and C of the mended RTL signed off (SIGNOFF PASS with ``--record``, 29 checks each); own checks of the three revisions pass except the clock-tree slew check (16 pin-corners over 60 ps, worst 82.5 ps); views of the three revisions written and read back; the post-route edits, closing swaps and both rounds rebuilt byte for byte in a fresh checkout
+     - revisions B and C signed off
+     - +5.0 (877 ps), +5.0 (833 ps)
+     - 0.0
+     - +6.0
+     - 0
+     - 0 (sign-off)
+     - 20,854
+     - 29-b-c-signoff.rst

@@ -9,9 +9,9 @@ phase-corrected as 16-bit I/Q, one sample per cycle. It is one flat ASAP7
 block with 18 SRAM macros, for 1.10 GHz (550 Mbaud), with a later 1.14 GHz
 revision by timing ECO and a 1.20 GHz speed grade. A mend of the channel
 estimator's reference port changed the RTL after all three revisions had
-been signed off, so the three are laid out again from the mended RTL. At
-this commit revision A of the mended RTL is signed off (run 28); B's and
-C's rounds on it are built and not yet signed off.
+been signed off, so the three were laid out again from the mended RTL. At
+this commit all three revisions of the mended RTL are signed off: revision
+A in run 28, and B and C on run 28's rounds in run 29.
 
 <img src="runs/fde_layout.png" alt="routed layout, cells coloured by unit, worst setup path" width="640">
 
@@ -23,22 +23,19 @@ Revision B reaches 1.14 GHz by a timing ECO (`eco/`) on revision A's routed
 database. Revision C, the 1.20 GHz speed grade, is a timing ECO on revision
 B's routed database.
 
-**Reference port mend.** Frames of one pilot block with gaps of 1 to 4
-cycles between them held a REF access for as long as they went on, against
-the interface's bound of 1,030 `clk_core` cycles (about 5,200 cycles for ten
-such frames). Commit d11d2e4 mended the channel estimator's reference port:
-an access that a pilot block overtakes keeps the word it has read and
-completes after the block, so it waits for one pilot block at most (517
-cycles at most from the request reaching the estimator). The RTL of commit
-9a5188a, which corrects two comments of it and gives the same synthesized
-netlist byte for byte, is the RTL of the new netlist freeze, with the flow
-of commit f90ff01 (post-route route of the whole block from its guides, and
-closing Vt swaps). Run 27 laid out the base to its post-route edits, and its
-post-route route in passes failed; run 28 (runs/28-mended-layout.rst)
-finished it with the new post-route stage and signed off revision A. The
-tables of revision A below give run 28's figures. The tables of revisions B
-and C give the figures of the layouts before the mend, which carry the
-fault: B of release 1.0 and C of runs 24 and 25.
+**Reference port.** Since commit d11d2e4 a REF access that a pilot block
+overtakes keeps the word it has read and completes after that block, so it
+waits for one pilot block at most (517 cycles from the request reaching the
+estimator), within the interface's bound of 1,030 `clk_core` cycles, also
+for runs of one-block frames with gaps of 1 to 4 cycles (`make
+check-ref-port`). The layouts of release 1.0 and of revision C before that
+commit let such runs hold an access for as long as they went on. The RTL of
+commit 9a5188a (the same synthesized netlist, with two comments corrected)
+and the flow of commit f90ff01 (post-route route of the whole block from
+its guides, then closing Vt swaps) make the current netlist freeze. Run 28
+(runs/28-mended-layout.rst) laid out and signed off revision A and built
+B's and C's rounds, and run 29 (runs/29-b-c-signoff.rst) signed off B and
+C. The tables below give those runs' figures.
 
 **Release 1.0 is commit 4994ce8**, as `make signoff` built both revisions
 from a clean checkout of it in run 22 (runs/22-release.rst): SIGNOFF PASS
@@ -46,9 +43,8 @@ with `--release` for both sign-off configurations, and every own check of
 both revisions and their views passed. Release 1.0 has the reference port
 fault. The scripts of its post-route route in passes are kept in
 `retired/post_route_passes/`, and run from a checkout of 4994ce8 or 33cc514.
-This README's figures of revision A were written in the commit after run
-28's record (f97c9a8); those of B and C before the mend in the commits that
-added the records of runs 22 and 25.
+This README's figures were written with run 29's record: revision A's are
+run 28's (record in commit f97c9a8), B's, C's and the own checks' run 29's.
 
 ### Revision A: base, 1.10 GHz (mended RTL, run 28)
 
@@ -71,72 +67,56 @@ added the records of runs 22 and 25.
 | Closing | Vt swaps on the routed database | 1 logic cell to SLVT, 10 registers to RVT: setup -1.4 to +10.5 ps, fast hold +4.1 to +6.0 ps | run 28 |
 | Rebuild | `make signoff` from a clean checkout | not run for the mended RTL | |
 
-### Revisions B and C of the mended RTL (rounds built, not signed off)
-
-Run 28 built round 1 of each on the new base with the unchanged round
-scripts. B at 877 ps: 115 LVT-to-SLVT swaps in five passes, setup +5.0 ps
-at the slow corner and hold +6.0 ps (`func`) and +7.2 ps (`shift`) at the
-fast corner on the round's report. C at 833 ps on B's database: 1,187 logic
-swaps, no register swap, none backed out in `shift`; setup +5.0 ps, hold
-+6.0 / +7.2 ps on the round's report. B's sign-off run with `--record` was
-started as run 28 ended; its result lands with the next run record. C's
-sign-off, their own checks, latency at 877 and 833 ps and the views are
-still to do.
-
-### Revision B: timing ECO, 1.14 GHz (release 1.0, before the mend)
+### Revision B: timing ECO, 1.14 GHz (mended RTL, run 29)
 
 | Target | Specification | Result | Run |
 | --- | --- | --- | --- |
-| Sign-off | SIGNOFF PASS with `signoff/fde_eco.toml` | SIGNOFF PASS with `--release`, 30 checks passed, `lock` and `record` compared; every own check passed | run 22 |
-| Core clock | 1.14 GHz (877 ps), 27.3 ps setup uncertainty, port budgets 40% / 45% | setup +5.0 ps (slow), +229.9 ps (typical), +276.8 ps (fast), TNS 0 in `func` at 877 ps; `shift` +4,479.4 ps | run 21 |
-| Hold | 5 ps beyond 8 ps at the fast corner | +14.4 ps (slow), +8.7 ps (typical), +6.7 ps (fast), in `func` and `shift` | run 21 |
-| Latency | constant, at most 3,232 cycles | 2,185 / 2,697 / 3,209 cycles at P = 2 / 3 / 4, spread 0, bench clock 877 ps, on the RTL and the round's netlist | run 21 |
-| Instances touched | at most 4% of the frozen netlist's instances | 140 (0.10% of 145,853): 140 Vt swaps, none added, removed or moved; no net rerouted | run 21 |
-| SLVT share | at most 32% of cells | 0.6% (907 of 145,835) | run 21 |
-| Frozen | logic, ports, pins, outline, clock tree, M8/V8/M9 as the base; macros and grid held | sign-off `frozen` and `equiv` pass; own held check passes (18 macros, 288,114 grid shapes) | run 21 |
-| Static IR drop | 3% per rail | 1.97% (VDD) and 1.89% (VSS) at the workload's 196.2 mW | run 21 |
-| Hand-off views | both revisions, Liberty within a stated tolerance of flat timing | `make views` wrote both revisions' views and `check-views` passed: 506 Liberty arcs within 0.003 ps of flat timing at each corner (tolerance 2 ps); the check fails on an arc moved by 20 ps | run 21 |
+| Sign-off | SIGNOFF PASS with `signoff/fde_eco.toml` | SIGNOFF PASS, 29 checks passed (antenna, rebuilt, levels, faults, record not applicable), the run with `--record` that wrote `fde-eco`'s rows in `runs/signoff.csv`; not yet with `--release` | run 29 |
+| Core clock | 1.14 GHz (877 ps), 27.3 ps setup uncertainty, port budgets 40% / 45% | setup +5.0 ps (slow), +234.6 ps (typical), +306.5 ps (fast) in `func`; `shift` +4,406.5 ps | run 29 |
+| Hold | 5 ps beyond 8 ps at the fast corner | +8.9 ps (slow), +8.4 ps (typical), +6.0 ps (fast), in `func` and `shift` | run 29 |
+| Latency | constant, at most 3,232 cycles | 2,185 / 2,697 / 3,209 cycles at P = 2 / 3 / 4, spread 0, bench clock 877 ps, on the RTL and by gate-level simulation of the final netlist from four initial states (48 runs) | run 29 |
+| Round 1 | Vt swaps first | 115 LVT-to-SLVT swaps in five passes; none added, removed or moved, no net rerouted | run 28 |
+| Equivalence | proved against the synthesized netlist and the RTL | 70 outputs, 20,626 registers (next state, clock, reset) and 2,052 macro inputs proved equal; `rtl` passes | run 29 |
+| Frozen | logic, ports, pins, pin order, outline, clock tree, M8/V8/M9 as the base | `frozen` passes: 115 cells resized, 0 changes in each of them | run 29 |
+| Instances touched | at most 4% of the frozen netlist's instances | 115 of 145,875 (0.08%), all Vt swaps (`check-held`) | run 29 |
+| SLVT share | at most 32% of cells | 0.6% (863 of 145,857; 10 RVT registers) (`eco-check-vt-mix`) | run 29 |
+| Power | recorded with its parts | 196.4 mW: 119.0 internal, 10.8 switching, 2.6 leakage, 64.0 stated memory power; 18.6 of it in the clock tree | run 29 |
+| Static IR drop | 3% per rail | 1.96% (VDD) and 1.89% (VSS), worst at `u_ifft.u_dl1.u_mem` | run 29 |
+| Hand-off views | Liberty within 2 ps of flat timing | `make views-eco` and `check-views-eco` pass: 506 arcs within 0.002 ps at each corner; the check fails on an arc moved by 20 ps | run 29 |
 
-Run 22 (release 1.0) rebuilt round 1 bit for bit from the rebuilt base, so
-run 21's figures above are release 1.0's.
-
-### Revision C: timing ECO, 1.20 GHz (signed off before the mend, not released)
-
-Figures from run 23 (runs/23-picture-833.rst), which rebuilt revisions A
-and B bit for bit from commit 90a269d and timed B at 833 ps, run 24
-(runs/24-c-round1.rst), round 1 of revision C, and run 25
-(runs/25-c-signoff.rst), the full sign-off of that round's database, which
-wrote `fde-c`'s rows in `runs/signoff.csv`.
+### Revision C: timing ECO, 1.20 GHz (mended RTL, run 29, not released)
 
 | Target | Specification | Result | Run |
 | --- | --- | --- | --- |
-| Sign-off | SIGNOFF PASS with `signoff/fde_c.toml` | SIGNOFF PASS, 30 checks passed, `lock` and `record` compared (not yet with `--release`); the first run, with `--record`, wrote the figures; every own check and its views pass | run 25 |
-| Core clock | 1.20 GHz (833 ps), 27.3 ps setup uncertainty, port budgets 40% / 45% | setup +5.0 ps (slow), +203.5 ps (typical), +250.4 ps (fast), TNS 0 in `func` at 833 ps; `shift` +4,479.4 ps | run 25 |
-| Hold | 5 ps beyond 8 ps at the fast corner, `func` and `shift` | +14.4 ps (slow), +8.7 ps (typical), +6.7 ps (fast) in `func` and `shift` | run 25 |
-| Picture at 833 ps | by path class, before any round | revision B fails at 469 endpoints, WNS -39.0 ps, TNS -10,079.8 ps, all register to register; 4,393 logic swaps to SLVT would close every class (+1.0 ps) | run 23 |
-| Round 1 | Vt swaps first; hold kept at 6 ps at the fast corner, backed out in `shift` under 6 ps | 1,346 LVT-to-SLVT swaps (1,205 single, 141 on 20 whole paths), no net opened or moved, none backed out; rebuilt bit for bit with this commit's scripts (database, DEF, netlist) | runs 24, 25 |
-| Equivalence | proved against revision B's netlist and the RTL | 70 outputs, 20,625 registers (next state, clock, reset) and 2,052 macro inputs proved equal to B's netlist; `rtl` proof passes | run 25 |
-| Frozen | logic, ports, pins, pin order, outline, clock tree, M8/V8/M9 as revision B | `frozen` passes: 1,346 cells resized, 0 added, removed or moved, 0 nets rerouted | run 25 |
-| Latency | constant, at most 3,232 cycles | 2,185 / 2,697 / 3,209 cycles at P = 2 / 3 / 4, spread 0, bench clock 833 ps, on the RTL and by gate-level simulation of the final netlist from four initial states | run 25 |
-| Instances touched | at most 4% of the frozen netlist's instances over B's and C's rounds (5,834) | 1,486 of 145,853 (1.02%): B's 140 and C's 1,346 swaps (`c-check-held`) | run 24 |
-| SLVT share | at most 32% of cells | 1.5% (2,253 of 145,835) | run 24 |
-| Power | recorded with its parts | 202.8 mW: 125.1 internal, 11.2 switching, 2.6 leakage, 64.0 stated memory power; 19.4 of it in the clock tree (revision B: 196.2 mW, 118.9 / 10.7 / 2.6 / 64.0, clock 18.5) | run 25 |
-| Static IR drop | 3% per rail, shared with the top level | 2.03% (VDD) and 1.95% (VSS), leaving the top level 0.97% and 1.05% (revision B: 1.97% and 1.89%) | run 25 |
-| Hand-off views | Liberty within 2 ps of flat timing | `make views-c` and `check-views-c` pass: 506 arcs within 0.003 ps at each corner; the check fails on an arc moved by 20 ps | run 25 |
-| Release | `make signoff` from a clean checkout, about 7 hours | not made (release 1.1): in a clean clone of 33cc514 the stages ran 1.1 to 1.7 times as slowly as in run 23, and the session ended after A's and B's SIGNOFF PASS with `--release` and C's round (bit for bit), before C's sign-off run; the reference port mend then changed the RTL | run 26 |
+| Sign-off | SIGNOFF PASS with `signoff/fde_c.toml` | SIGNOFF PASS, 29 checks passed (antenna, rebuilt, levels, faults, record not applicable), the run with `--record` that wrote `fde-c`'s rows in `runs/signoff.csv`; not yet with `--release` | run 29 |
+| Core clock | 1.20 GHz (833 ps), 27.3 ps setup uncertainty, port budgets 40% / 45% | setup +5.0 ps (slow), +199.7 ps (typical), +280.1 ps (fast) in `func`; `shift` +4,406.5 ps | run 29 |
+| Hold | 5 ps beyond 8 ps at the fast corner, `func` and `shift` | +8.9 ps (slow), +8.4 ps (typical), +6.0 ps (fast) | run 29 |
+| Latency | constant, at most 3,232 cycles | 2,185 / 2,697 / 3,209 cycles at P = 2 / 3 / 4, spread 0, bench clock 833 ps, on the RTL and by gate-level simulation of the final netlist from four initial states (48 runs) | run 29 |
+| Round 1 | Vt swaps first; hold kept at 6 ps at the fast corner, backed out in `shift` under 6 ps | 1,187 LVT-to-SLVT swaps of logic cells, no register swap, none backed out; none added, removed or moved, no net rerouted | run 28 |
+| Equivalence | proved against the synthesized netlist and the RTL | 70 outputs, 20,626 registers (next state, clock, reset) and 2,052 macro inputs proved equal; `rtl` passes | run 29 |
+| Frozen | logic, ports, pins, pin order, outline, clock tree, M8/V8/M9 as revision B | `frozen` passes: 1,187 cells resized, 0 changes in each of them | run 29 |
+| Instances touched | at most 4% over B's and C's rounds | 1,302 of 145,875 (0.89%): B's 115 and C's 1,187 swaps (`c-check-held`) | run 29 |
+| SLVT share | at most 32% of cells | 1.4% (2,050 of 145,857) (`c-check-vt-mix`) | run 29 |
+| Power | recorded with its parts | 203.0 mW: 125.2 internal, 11.2 switching, 2.6 leakage, 64.0 stated memory power; 19.5 of it in the clock tree | run 29 |
+| Static IR drop | 3% per rail, shared with the top level | 2.03% (VDD) and 1.95% (VSS), worst at `u_ifft.u_dl1.u_mem`, leaving the top level 0.97% and 1.05% | run 29 |
+| Hand-off views | Liberty within 2 ps of flat timing | `make views-c` and `check-views-c` pass: 506 arcs within 0.002 ps at each corner; the check fails on an arc moved by 20 ps | run 29 |
+
+The figures of release 1.0's revision B and of revision C before the mend
+are in the records of runs 21, 22, 24 and 25.
 
 ## Status
 
-Closed at this commit: revision A of the mended RTL. `signoff run
-signoff/fde.toml --record` on run 28's database gave SIGNOFF PASS with 29
-checks passed and wrote `fde`'s rows of `runs/signoff.csv`. The function
-checks pass on the mended RTL for both sign-off configurations (`signoff
-run signoff/fde_c.toml --only lock,design,bench` at 833 ps, in run 27), and
-`make check-ref-port` passes.
+Closed at this commit: the three revisions of the mended RTL.
+`signoff run` with `--record` gave SIGNOFF PASS with 29 checks passed for
+revision A (`signoff/fde.toml`, run 28), revision B (`fde_eco.toml`, run
+29) and revision C (`fde_c.toml`, run 29), and wrote their rows of
+`runs/signoff.csv`. `make check-ref-port` passes. Every own check of the
+three revisions passes except the clock-tree slew check (below), and the
+views of the three revisions were written and read back (run 29).
 
 **Netlist freeze.** The base's final routed database and netlist as `make`
 builds them from the RTL and flow files of this commit (`build/flow/7_eco.odb`,
-`build/flow/7_eco.v`, run 28) are the start of B's round, and B's are the
+`build/flow/7_eco.v`) are the start of B's round, and B's are the
 start of C's. The RTL, the base's SDC (`constraints/fde.sdc`, `func.sdc`,
 `shift.sdc`), every file under `flow/`, `eco/common.tcl` (which the closing
 swaps source) and the Makefile's stages stay as they are, so that `make`
@@ -144,34 +124,31 @@ rebuilds that database. `signoff/frozen_base.sha256` lists those files'
 hashes (76 entries, written for the flow of commit f90ff01), and the own
 check `make check-freeze` (also in `make ci`) fails on any change; it was
 seen to fail on a copy with one stage script changed (`make
-check-freeze-fault`). Before the mend, three clean builds from the freeze of
-commit fa296c8 (runs 18, 20 and 22) gave the same databases bit for bit; no
-clean build of the current freeze has run yet.
+check-freeze-fault`). In run 29, `make` in a fresh checkout redid the
+post-route edits, the closing swaps and B's and C's rounds from the
+committed scripts, and wrote the same databases and netlists as run 28,
+byte for byte (the streams were written again and not compared record by record). No clean
+build of the current freeze from the RTL has run yet.
 
 Open, with their reasons:
 
-- Revisions B and C of the mended RTL: rounds built (run 28), sign-off runs
-  with `--record` not finished (B's started at the end of run 28, C's not
-  started: two sign-off runs side by side fill the machine), latency at 877
-  and 833 ps, own checks of B and C, the views of the three revisions, and
-  the integration notes' figures, which are still those of the layouts
-  before the mend.
-- Own checks of revision A on run 28's database (`make -k own-checks`,
-  beside B's sign-off run): `check-clock-slew` fails, with 16 pin-corners
-  over 60 ps in `func` (worst 82.5 ps at `clock_split_48/A`, then
-  `clkbuf_7_61__f_clk_core_regs/A` and `wire4822/A` at 72 to 74 ps), all
-  inputs of buffers inside the tree, none a register's clock pin. The same
-  check on the routed database before the post-route stage (`6_final`)
-  gives 18, so they come from the tree and its route in run 27, not from
-  the post-route route; sign-off's `clocks` check, which reads register
-  clock pins at the typical corner, passes at 32.5 ps. Mending them needs a
-  change that moves pins (larger drivers or split nets) and so another
-  post-route route. The other own checks pass: `check-freeze` (76 entries),
-  `check-xstate` (6,000 cycles), utilization 52.1% at the floorplan and
-  57.7% routed, Vt mix 0.5% SLVT (748 of 145,857; 10 RVT), scan shift
-  through 16 chains (longest 1,352 flops), early drop estimate 2.58% (VDD)
-  and 2.90% (VSS) at global route. The table below gives run 20's figures
-  before the mend.
+- Clock-tree slew, an own check stricter than sign-off's: `check-clock-slew`,
+  `eco-check-clock-slew` and `c-check-clock-slew` fail on the same 16
+  pin-corners over 60 ps in each mode (worst 82.2 ps slow, 82.5 ps fast at
+  `clock_split_48/A`), all inputs of tree buffers, none a register's clock
+  pin (run 29). At the slow corner they are four loads of
+  `clknet_5_15_0_clk_core_regs` (71.0 to 82.2 ps), where a
+  `BUFx24_ASAP7_75t_L`, the largest buffer, drives five tree buffers over
+  392 um of wire, 26 ps at its output, so the wire's resistance sets it;
+  one load of `clknet_5_7_0_clk_core_regs` (61.8 ps); and the input of
+  `eco_clock_0` (63.3 ps), the driver copy that the post-route edits add
+  for a leaf net. Those edits move slow loads to a copy of the driver only
+  when they are at most half of the net's loads, so they leave the two
+  upper nets as they are. Mending it needs a change to those edits,
+  that is, a new freeze, the whole-block post-route route and closing
+  swaps again, B's and C's rounds and the three sign-off runs. Sign-off's
+  `clocks` check, which reads register clock pins, passes at 32.5 ps.
+  Because `make signoff` runs these own checks, it fails at this commit.
 - The post-route route's guard against a net without guides was not seen to
   fail on a damaged database: the try in run 28 ran beside the main route,
   its damaging script crashed before the damage, and the route it then
@@ -192,35 +169,37 @@ Open, with their reasons:
   146,689 in run 28), so the slack of the edits is not kept; the closing
   swaps make up for it, and a round that moved pins would need the same
   route and swaps.
+- The base's timing reports are rebuilt by file date, and every SPEF they
+  write carries the time in its `*DATE` line. In a fresh checkout, whose
+  scripts are all newer than the build folder, `make` therefore redoes the
+  post-route edits (7 min) and the closing swaps (6 min) with the same
+  result. Those rules lie under the freeze and stay. The rounds' stamps of
+  B and C leave the date line out, so their rounds are not redone for it.
 
 ## Own checks
 
 `make signoff` runs the three sign-off configurations and every own check
 of the three revisions, each as a target of its own (`make -k own-checks
 check-views-base`, `make -k eco-checks check-views-eco` and `make -k
-c-checks check-views-c`), and fails if any of them does. Results of run 20
-(base), run 21 (revision B) and runs 24 and 25 (revision C); run 22
-(release 1.0, whose recipe had no revision C) gave the same figures in
-every check of A and B:
+c-checks check-views-c`), and fails if any of them does. Results on the
+databases of runs 28 and 29 (run 29):
 
 | Check | Target | Result |
 | --- | --- | --- |
-| The base's inputs are those of the netlist freeze | `check-freeze` | passes: 76 entries of `signoff/frozen_base.sha256` (added after run 20; run in CI) |
-| No unknown control output after reset, four-state Icarus simulation | `check-xstate` | passes (6,000 cycles), run 20 |
-| Utilization at the floorplan and after routing | `check-utilization`, `eco-check-utilization` | passes: 51.9% and 57.6%, both revisions |
-| Vt mix, SLVT at most 32% of cells | `check-vt-mix`, `eco-check-vt-mix` | passes: 0.5% (767 of 145,835) in run 20, 0.6% (907) in run 21 |
-| Clock-pin slew at every tree pin, every corner and mode | `check-clock-slew`, `eco-check-clock-slew` (`func` at 877 ps) | passes: 0 pins over 60 ps, 52.8 ps worst at the slow corner, both revisions |
-| Scan shift through all 16 chains on the final netlist | `check-scan-shift`, `eco-check-scan-shift` | passes: 16 chains, longest 1,352 flops, both revisions |
-| Early static drop with the specification's macro power | `ir-estimate` | passes: 2.80% (VDD) and 2.98% (VSS) at global route, run 20 |
-| Macros and supply grid held, instances touched within 4% | `check-held` | passes: 18 macros and 288,114 grid shapes as in the base; 140 touched (0.10%), run 21 |
-| Hand-off views read back, Liberty port arcs against flat timing within 2 ps | `check-views` | passes for both revisions: 506 arcs within 0.003 ps at each corner, run 21 |
-| Revision C's own checks: held macros and grid with instances touched over B's and C's rounds, Vt mix, clock-pin slew at 833 ps, scan shift, utilization | `c-checks` | pass: 18 macros and 288,114 grid shapes held, 1,486 touched (1.02%); SLVT 1.5%; 0 pins over 60 ps, 52.8 ps worst; 16 chains, longest 1,352; 57.6% routed (run 24; scan shift again in run 25) |
-| Revision C's views | `check-views-c` | passes: 506 arcs within 0.003 ps at each corner, run 25 |
+| The base's inputs are those of the netlist freeze | `check-freeze` | passes: 76 entries of `signoff/frozen_base.sha256` (run in CI) |
+| No unknown control output after reset, four-state Icarus simulation | `check-xstate` | passes (6,000 cycles) |
+| Utilization at the floorplan and after routing | `check-utilization`, `eco-check-utilization`, `c-check-utilization` | passes: 52.1% at the floorplan, 57.7% routed (58.1% with taps) in all three revisions |
+| Vt mix, SLVT at most 32% of cells | `check-vt-mix`, `eco-check-vt-mix`, `c-check-vt-mix` | passes: 0.5% (748 of 145,857), 0.6% (863) and 1.4% (2,050), with 10 RVT registers in each |
+| Clock-pin slew at every tree pin, every corner and mode | `check-clock-slew`, `eco-check-clock-slew` (`func` at 877 ps), `c-check-clock-slew` (833 ps) | **fails** in all three: 16 pin-corners over 60 ps in each mode, worst 82.5 ps at `clock_split_48/A` (fast), all tree-buffer inputs (see Status) |
+| Scan shift through all 16 chains on the final netlist | `check-scan-shift`, `eco-check-scan-shift`, `c-check-scan-shift` | passes: 16 chains, longest 1,352 flops, in all three |
+| Early static drop with the specification's macro power | `ir-estimate` | passes: 2.58% (VDD) and 2.90% (VSS) at global route |
+| Macros and supply grid held, instances touched within 4% | `check-held`, `c-check-held` | passes: 18 macros and 288,114 grid shapes as in the base; 115 touched (0.08%) by B, 1,302 (0.89%) by B and C |
+| Hand-off views read back, Liberty port arcs against flat timing within 2 ps | `check-views-base`, `check-views-eco`, `check-views-c` | passes for all three: 506 arcs within 0.002 ps at each corner, each corner's Liberty written in a session of its own |
 
 `make check-freeze-fault`, `check-held-fault`, `c-check-held-fault`,
 `check-views-shifted-base`, `check-views-shifted-eco` and
 `check-views-shifted-c` show those checks failing on a damaged copy
-(runs 20, 21, 24 and 25).
+(run 29).
 
 `make ci` also runs the floorplan check on the globally placed database, and
 `make check-hold-ring` proves the hold ring's read index bound (see
