@@ -99,7 +99,8 @@ include views/views.mk
 
 # own checks of what the sign-off command does not measure
 # Each is a target of its own, so that make -k runs all of them and reports every miss.
-OWN_CHECKS := check-freeze check-xstate check-utilization check-vt-mix check-clock-slew check-scan-shift ir-estimate
+OWN_CHECKS := check-freeze check-xstate check-utilization check-vt-mix check-clock-slew check-scan-shift ir-estimate \
+	check-route-guard-fault
 .PHONY: own-checks $(OWN_CHECKS)
 
 own-checks: $(OWN_CHECKS)
@@ -122,6 +123,17 @@ check-freeze-fault:
 	python3 scripts/check_freeze.py --root build/freeze_fault
 	echo "# changed" >> build/freeze_fault/flow/pdn.tcl
 	! python3 scripts/check_freeze.py --root build/freeze_fault
+
+# the post-route route on a copy of the edits' database with one net's guides removed, which must stop on them
+# before it destroys a wire; the timeout keeps a guard that misses from starting the whole route
+.PHONY: check-route-guard-fault
+check-route-guard-fault: $(FLOW)/7_1_eco.odb
+	rm -rf build/route_guard && mkdir -p build/route_guard
+	$(OPENROAD_PYTHON) tests/eco/damage_guides.py $< build/route_guard/7_1_eco.odb
+	if ECO_OUT=build/route_guard timeout 900 $(OPENROAD_PYTHON) flow/eco_route.py > build/route_guard/route.log 2>&1; \
+		then echo "eco_route passed a net without guides"; exit 1; fi
+	grep "nets have no route guides" build/route_guard/route.log
+	! grep -q "nets lose their wires" build/route_guard/route.log
 
 check-utilization: $(FLOW)/2_floorplan.odb $(FINAL).odb
 	$(OPENROAD_PYTHON) scripts/utilization.py floorplan $(FLOW)/2_floorplan.odb

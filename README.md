@@ -149,10 +149,6 @@ Open, with their reasons:
   swaps again, B's and C's rounds and the three sign-off runs. Sign-off's
   `clocks` check, which reads register clock pins, passes at 32.5 ps.
   Because `make signoff` runs these own checks, it fails at this commit.
-- The post-route route's guard against a net without guides was not seen to
-  fail on a damaged database: the try in run 28 ran beside the main route,
-  its damaging script crashed before the damage, and the route it then
-  started was stopped by the kernel for memory.
 - Release of the mended design: `make signoff` from a clean checkout with
   `--release` at every level has not been run. Release 1.1 of commit 33cc514
   (run 26) was not finished and is not to be made, since it carries the
@@ -193,10 +189,11 @@ databases of runs 28 and 29 (run 29):
 | Clock-pin slew at every tree pin, every corner and mode | `check-clock-slew`, `eco-check-clock-slew` (`func` at 877 ps), `c-check-clock-slew` (833 ps) | **fails** in all three: 16 pin-corners over 60 ps in each mode, worst 82.5 ps at `clock_split_48/A` (fast), all tree-buffer inputs (see Status) |
 | Scan shift through all 16 chains on the final netlist | `check-scan-shift`, `eco-check-scan-shift`, `c-check-scan-shift` | passes: 16 chains, longest 1,352 flops, in all three |
 | Early static drop with the specification's macro power | `ir-estimate` | passes: 2.58% (VDD) and 2.90% (VSS) at global route |
+| The post-route route stops on a net without route guides | `check-route-guard-fault` | passes: on a copy of the edits' database with the 7 guides of one net removed, `flow/eco_route.py` stops before destroying any wire |
 | Macros and supply grid held, instances touched within 4% | `check-held`, `c-check-held` | passes: 18 macros and 288,114 grid shapes as in the base; 115 touched (0.08%) by B, 1,302 (0.89%) by B and C |
 | Hand-off views read back, Liberty port arcs against flat timing within 2 ps | `check-views-base`, `check-views-eco`, `check-views-c` | passes for all three: 506 arcs within 0.002 ps at each corner, each corner's Liberty written in a session of its own |
 
-`make check-freeze-fault`, `check-held-fault`, `c-check-held-fault`,
+`make check-freeze-fault`, `check-route-guard-fault`, `check-held-fault`, `c-check-held-fault`,
 `check-views-shifted-base`, `check-views-shifted-eco` and
 `check-views-shifted-c` show those checks failing on a damaged copy
 (run 29).
