@@ -94,7 +94,13 @@ their read-back (506 arcs within 0.002 ps at each corner) and the shifted
 copies failed as they must; the held-check fault targets failed on the
 damaged copies as they must.
 
-Not run: the release from a clean checkout, and a damaged database for the
-post-route route's guard.
+The new own check ``check-route-guard-fault`` removed the 7 route guides
+of one net from a copy of the edits' database, and the post-route route
+stopped on it before destroying a wire::
+
+    damage_guides: 7 route guides of _000000_ removed
+    eco_route: 1 nets have no route guides, first ['_000000_']
+
+Not run: the release from a clean checkout.
 
 Excerpts are in ``29-excerpts.txt``.
