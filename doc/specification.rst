@@ -778,8 +778,9 @@ ends of the scan chains, are brought within 15 ps of their mean by moving a
 late one above its leaf buffer or giving an early one delay buffers of its
 own. In the layout of run 28 six tree-buffer inputs still read 61.8 to
 82.2 ps at the slow corner: four loads of one upper-level net, whose largest
-driver has 392 um of wire to them, one of another, and the input of a driver
-copy added after routing. Those nets have more than half of their loads
+driver has 119 um of wire to them, mostly on M4, one load of another, and
+the input of a driver copy added after routing, which lengthened its input
+net to 151 um. The two upper-level nets have more than half of their loads
 slow, so they were not shared. Every register's clock pin meets the limit.
 
 The 18 macros are clocked from an early branch, 65.2 to 79.4 ps ahead of

@@ -84,9 +84,11 @@ Own checks pass except the clock-tree slew check, which fails in all three
 revisions with 16 pin-corners over 60 ps in each mode (82.2 ps slow, 82.5 ps
 fast at ``clock_split_48/A``). The probe names six pins at the slow corner:
 four loads of ``clknet_5_15_0_clk_core_regs``, whose ``BUFx24_ASAP7_75t_L``
-driver has 26 ps at its output and drives 392 um of wire, one load of
+driver has 26 ps at its output and drives 119 um of wire (100 um on M4),
+one load of
 ``clknet_5_7_0_clk_core_regs`` at 61.8 ps, and the input of ``eco_clock_0``
-at 63.3 ps, the driver copy that the post-route edits add for a leaf net.
+at 63.3 ps, the driver copy that the post-route edits add for a leaf net,
+on a 151 um input net.
 The edits leave the two upper nets alone because more than half of their
 loads are slow. The fix belongs in those edits, which are under the freeze,
 so it was not made in this run. The views of the three revisions passed

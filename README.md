@@ -139,10 +139,11 @@ Open, with their reasons:
   pin (run 29). At the slow corner they are four loads of
   `clknet_5_15_0_clk_core_regs` (71.0 to 82.2 ps), where a
   `BUFx24_ASAP7_75t_L`, the largest buffer, drives five tree buffers over
-  392 um of wire, 26 ps at its output, so the wire's resistance sets it;
+  119 um of wire, 100 um of it on M4, with 26 ps at its output, so the
+  wire's resistance sets it;
   one load of `clknet_5_7_0_clk_core_regs` (61.8 ps); and the input of
   `eco_clock_0` (63.3 ps), the driver copy that the post-route edits add
-  for a leaf net. Those edits move slow loads to a copy of the driver only
+  for a leaf net, 63 um from the other loads of its 151 um input net. Those edits move slow loads to a copy of the driver only
   when they are at most half of the net's loads, so they leave the two
   upper nets as they are. Mending it needs a change to those edits,
   that is, a new freeze, the whole-block post-route route and closing
