@@ -106,7 +106,7 @@ are in the records of runs 21, 22, 24 and 25.
 
 ## Status
 
-Closed at this commit: the three revisions of the mended RTL.
+Signed off at this commit: the three revisions of the mended RTL.
 `signoff run` with `--record` gave SIGNOFF PASS with 29 checks passed for
 revision A (`signoff/fde.toml`, run 28), revision B (`fde_eco.toml`, run
 29) and revision C (`fde_c.toml`, run 29), and wrote their rows of
@@ -127,8 +127,8 @@ seen to fail on a copy with one stage script changed (`make
 check-freeze-fault`). In run 29, `make` in a fresh checkout redid the
 post-route edits, the closing swaps and B's and C's rounds from the
 committed scripts, and wrote the same databases and netlists as run 28,
-byte for byte (the streams were written again and not compared record by record). No clean
-build of the current freeze from the RTL has run yet.
+byte for byte (the streams were written again and not compared record by
+record). No clean build of the current freeze from the RTL has run yet.
 
 Open, with their reasons:
 
@@ -140,12 +140,12 @@ Open, with their reasons:
   `clknet_5_15_0_clk_core_regs` (71.0 to 82.2 ps), where a
   `BUFx24_ASAP7_75t_L`, the largest buffer, drives five tree buffers over
   119 um of wire, 100 um of it on M4, with 26 ps at its output, so the
-  wire's resistance sets it;
-  one load of `clknet_5_7_0_clk_core_regs` (61.8 ps); and the input of
-  `eco_clock_0` (63.3 ps), the driver copy that the post-route edits add
-  for a leaf net, 63 um from the other loads of its 151 um input net. Those edits move slow loads to a copy of the driver only
-  when they are at most half of the net's loads, so they leave the two
-  upper nets as they are. Mending it needs a change to those edits,
+  wire's resistance sets it; one load of `clknet_5_7_0_clk_core_regs`
+  (61.8 ps); and the input of `eco_clock_0` (63.3 ps), the driver copy
+  that the post-route edits add for a leaf net, on a 151 um input net.
+  Those edits move slow loads to a copy of the driver only when they are
+  at most half of the net's loads, so they leave the two upper nets as
+  they are. Mending it needs a change to those edits,
   that is, a new freeze, the whole-block post-route route and closing
   swaps again, B's and C's rounds and the three sign-off runs. Sign-off's
   `clocks` check, which reads register clock pins, passes at 32.5 ps.
