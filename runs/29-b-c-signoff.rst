@@ -103,6 +103,14 @@ stopped on it before destroying a wire::
     damage_guides: 7 route guides of _000000_ removed
     eco_route: 1 nets have no route guides, first ['_000000_']
 
+A probe on a copy of revision A's database tried the cheapest mend, which
+moves no cell: the wires of the three nets destroyed, an incremental global
+route with clock nets on M6 and M7, and a detailed route. The router worked
+over the whole block as in a full route (0th iteration 15 min 53 s, 94
+violations, peak 46.0 GB) and was stopped in its 1st iteration, so no slew
+was measured. A mend therefore costs the whole-block post-route route
+whichever way the nets are changed.
+
 Not run: the release from a clean checkout.
 
 Excerpts are in ``29-excerpts.txt``.
