@@ -10,8 +10,11 @@ which reaches 1.14 GHz by a timing ECO on revision A's routed database, and
 revision C, a 1.20 GHz speed grade by timing ECO on revision B's. All three
 are laid out from the RTL with the mended reference port, whose REF access
 waits for at most one pilot block (interface specification, section Where
-requests meet), and are signed off (revision A in run 28, B and C in run
-29). Release 1.0 (revisions A and B, commit 4994ce8) predates that mend.
+requests meet). Sign-off gives SIGNOFF PASS for all three (revision A in
+run 28, B and C in run 29), but the block is not signed off: six
+clock-tree buffer inputs exceed the 60 ps slew limit (section Clocks and
+port timing). Release 1.0 (revisions A and B, commit 4994ce8) predates
+that mend.
 
 Positions below are in um from the block's lower left corner, in orientation
 R0, and are taken from revision A's routed database (run 28).

@@ -10,8 +10,10 @@ block with 18 SRAM macros, for 1.10 GHz (550 Mbaud), with a later 1.14 GHz
 revision by timing ECO and a 1.20 GHz speed grade. A mend of the channel
 estimator's reference port changed the RTL after all three revisions had
 been signed off, so the three were laid out again from the mended RTL. At
-this commit all three revisions of the mended RTL are signed off: revision
-A in run 28, and B and C on run 28's rounds in run 29.
+this commit the design is not signed off: sign-off gives SIGNOFF PASS for
+all three revisions of the mended RTL (revision A in run 28, B and C in
+run 29), but the project's own clock-tree slew check fails in all three,
+so `make signoff` fails (see Status).
 
 <img src="runs/fde_layout.png" alt="routed layout, cells coloured by unit, worst setup path" width="640">
 
@@ -60,7 +62,7 @@ run 28's (record in commit f97c9a8), B's, C's and the own checks' run 29's.
 | Mutants | 85% of 30, 70% of 20 in control | 28 of 30, 14 of 20 | run 28 |
 | Size | about 50,000 cells (limit 150,000 after synthesis) | 137,524 after synthesis at W = 12; 127,980 in sign-off's count (buffers and ties aside) | runs 27, 28 |
 | Outline | 2.5:1, 52% at the floorplan | core 355.05 x 142.02 um (50,424 um2), die 365.85 x 146.34 um (53,538 um2); pinned | run 28 |
-| Clocks | clock-pin slew at most 60 ps; port registers within 30 ps of their mean | `clk_core` insertion 391.7 to 488.8 ps (slow, flow's report), port skew 17.7 ps (slow, sign-off), clock-pin slew 32.5 ps (typical, sign-off) | run 28 |
+| Clocks | clock-pin slew at most 60 ps; port registers within 30 ps of their mean | `clk_core` insertion 391.7 to 488.8 ps (slow, flow's report), port skew 17.7 ps (slow, sign-off), clock-pin slew 32.5 ps (typical, sign-off); **worst tree-pin slew 82.2 ps at the slow corner, over the 60 ps limit** (`check-clock-slew`) | runs 28, 29 |
 | Macro clock lead | at least 60 ps at the fast corner | 65.2 to 79.4 ps (extracted) | run 28 |
 | Static IR drop | 3% per rail | 1.92% (VDD) and 1.85% (VSS) at the workload's 192.0 mW, worst at `u_ifft.u_dl1.u_mem` | run 28 |
 | Routing | no overflow, no DRC | global route without overflow; detailed route clean; the post-route route of the whole block clean (0 violations); sign-off routing, DRC and LVS pass | runs 27, 28 |
@@ -106,7 +108,7 @@ are in the records of runs 21, 22, 24 and 25.
 
 ## Status
 
-Signed off at this commit: the three revisions of the mended RTL.
+Not signed off at this commit: the own clock-tree slew check fails (below).
 `signoff run` with `--record` gave SIGNOFF PASS with 29 checks passed for
 revision A (`signoff/fde.toml`, run 28), revision B (`fde_eco.toml`, run
 29) and revision C (`fde_c.toml`, run 29), and wrote their rows of
