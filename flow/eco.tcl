@@ -83,66 +83,130 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 set_global_routing_layer_adjustment M2-M7 0.25
 global_route -start_incremental
 
-# clock pins
-# On run 13 two clock pins of one leaf net read 73 ps at the slow corner (67.6 ps at typical in sign-off), where
-# the others of the net read under 35 ps: the two registers lie 35 um from the driver, whose other eight loads sit
-# beside it, and a larger driver does not shorten the wire. The loads that read over the target move to a copy of
-# the driver on the same input net, placed at their centre, when they are at most half of the net's loads. The
-# target lies 2 ps under the limit of 60 ps: at 55 ps the first trial also moved a leaf buffer and four gated
-# registers that read 56 ps, which changes more of the tree than the misses call for.
-set clock_slew_target 58.0
-set copies 0
+# clock tree
+# Every pin of the clock tree is to read at most 60 ps at the slow corner (specification, Clock tree). On the routed
+# database the far loads of a few upper tree nets can read more: where a BUFx24 with 26 ps at its output drives tree
+# buffers over 119 um of wire, mostly on M4, the wire's resistance sets the slew (82 ps at the farthest in run 28),
+# and a larger driver does not shorten the wire. A copy of the driver on the net above would lengthen that net
+# instead. So every load that reads over the target, on any tree net, goes to a repeater on its own
+# net: the slow load farthest from the driver and every other slow load within 50 um of it form a group, and a
+# buffer of the driver's size (BUFx16f where the driver is not a buffer), its input on the same net, drives the
+# group. It stands on the line from the driver to the group's centre, at the point where the larger of two wire
+# delay estimates is least: the Elmore delay of its input wire, which carries its one pin, and that of its output
+# wire, taken as the farthest load's distance times half the wire to every load of the group plus the group's
+# pins. A pin counts as 13 um of wire (2.4 fF at a tree buffer's input against 0.19 fF/um on M4). A single far
+# load gets its repeater half way, and a large group one near its centre. The target lies 10 ps under the limit,
+# since the whole-block route that follows routes every wire again.
+set clock_slew_target 50.0
+set group_reach 50.0
+set dbu [$block getDbUnitsPerMicron]
+proc centre {inst} {
+    set box [$inst getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]]
+}
+# the slews are all read before the first edit
+set slow_nets {}
 foreach net [$block getNets] {
     if {[$net getSigType] ne "CLOCK"} {
         continue
     }
     set driver ""
-    set loads {}
     set slow {}
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} {
             set driver [$iterm getInst]
         } elseif {[$iterm isInputSignal]} {
-            lappend loads $iterm
             set slew [pin_slew [get_pins [$iterm getName]] $slow_scene]
             if {$slew > $clock_slew_target} {
                 lappend slow [list $iterm $slew]
             }
         }
     }
-    if {$driver eq "" || [llength $slow] == 0} {
-        continue
+    if {[llength $slow] > 0} {
+        lappend slow_nets [list $net $driver $slow]
     }
-    set master [[$driver getMaster] getName]
-    if {![string match BUFx* $master] || 2 * [llength $slow] > [llength $loads]} {
-        puts [format "eco: %s has %d of %d loads over %.0f ps, driver %s left as it is" [$net getName] \
-            [llength $slow] [llength $loads] $clock_slew_target $master]
-        continue
-    }
-    set copy [odb::dbInst_create $block [$driver getMaster] eco_clock_$copies]
-    set output [odb::dbNet_create $block eco_clock_net_$copies]
-    incr copies
-    $output setSigType CLOCK
-    [$copy findITerm A] connect [[$driver findITerm A] getNet]
-    [$copy findITerm Y] connect $output
-    set x 0.0
-    set y 0.0
-    foreach entry $slow {
-        lassign $entry iterm slew
-        puts [format "eco: %s reads %.1f ps on %s, moved to %s" [$iterm getName] $slew [$net getName] \
-            [$copy getName]]
-        $iterm disconnect
-        $iterm connect $output
-        set box [[$iterm getInst] getBBox]
-        set x [expr {$x + ([$box xMin] + [$box xMax]) / 2.0}]
-        set y [expr {$y + ([$box yMin] + [$box yMax]) / 2.0}]
-    }
-    set box [$copy getBBox]
-    $copy setLocation [expr {int($x / [llength $slow]) - [$box getDX] / 2}] \
-        [expr {int($y / [llength $slow]) - [$box getDY] / 2}]
-    $copy setPlacementStatus PLACED
 }
-puts "eco: $copies clock nets gave their slow loads to a copy of the driver"
+set repeaters 0
+foreach entry $slow_nets {
+    lassign $entry net driver slow
+    if {$driver eq ""} {
+        puts [format "eco: %s has %d loads over %.0f ps and no driving cell, left as it is" [$net getName] \
+            [llength $slow] $clock_slew_target]
+        continue
+    }
+    set master [$driver getMaster]
+    if {![string match BUFx* [$master getName]]} {
+        set master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L]
+    }
+    lassign [centre $driver] driver_x driver_y
+    set far {}
+    foreach load $slow {
+        lassign [centre [[lindex $load 0] getInst]] x y
+        lappend far [list {*}$load $x $y [expr {abs($x - $driver_x) + abs($y - $driver_y)}]]
+    }
+    set far [lsort -real -decreasing -index 4 $far]
+    while {[llength $far] > 0} {
+        lassign [lindex $far 0] seed_iterm seed_slew seed_x seed_y
+        set group {}
+        set rest {}
+        foreach load $far {
+            lassign $load iterm slew x y
+            if {abs($x - $seed_x) + abs($y - $seed_y) <= $group_reach * $dbu} {
+                lappend group $load
+            } else {
+                lappend rest $load
+            }
+        }
+        set far $rest
+        set repeater [odb::dbInst_create $block $master eco_clock_$repeaters]
+        set output [odb::dbNet_create $block eco_clock_net_$repeaters]
+        incr repeaters
+        $output setSigType CLOCK
+        [$repeater findITerm A] connect $net
+        [$repeater findITerm Y] connect $output
+        set sum_x 0.0
+        set sum_y 0.0
+        foreach load $group {
+            lassign $load iterm slew x y
+            puts [format "eco: %s reads %.1f ps on %s, moved to repeater %s" [$iterm getName] $slew [$net getName] \
+                [$repeater getName]]
+            $iterm disconnect
+            $iterm connect $output
+            set sum_x [expr {$sum_x + $x}]
+            set sum_y [expr {$sum_y + $y}]
+        }
+        set centre_x [expr {$sum_x / [llength $group]}]
+        set centre_y [expr {$sum_y / [llength $group]}]
+        set pin_um 13.0
+        set best ""
+        for {set step 1} {$step <= 20} {incr step} {
+            set fraction [expr {$step / 20.0}]
+            set x [expr {$driver_x + $fraction * ($centre_x - $driver_x)}]
+            set y [expr {$driver_y + $fraction * ($centre_y - $driver_y)}]
+            set input [expr {(abs($x - $driver_x) + abs($y - $driver_y)) / $dbu}]
+            set reach 0.0
+            set spread 0.0
+            foreach load $group {
+                lassign $load iterm slew load_x load_y
+                set length [expr {(abs($load_x - $x) + abs($load_y - $y)) / $dbu}]
+                set reach [expr {max($reach, $length)}]
+                set spread [expr {$spread + $length}]
+            }
+            set cost [expr {max($input * ($input / 2.0 + $pin_um),
+                                $reach * ($spread / 2.0 + $pin_um * [llength $group]))}]
+            if {$best eq "" || $cost < [lindex $best 0]} {
+                set best [list $cost $x $y $fraction]
+            }
+        }
+        lassign $best cost x y fraction
+        puts [format "eco: repeater %s of %s at %.0f%% of the way to its %d loads" [$repeater getName] \
+            [$net getName] [expr {100 * $fraction}] [llength $group]]
+        set box [$repeater getBBox]
+        $repeater setLocation [expr {int($x) - [$box getDX] / 2}] [expr {int($y) - [$box getDY] / 2}]
+        $repeater setPlacementStatus PLACED
+    }
+}
+puts "eco: $repeaters repeaters drive the clock loads that read over [format %.0f $clock_slew_target] ps"
 
 # repair
 # The nets that the edits touch lose their extracted parasitics, and the timer reads them without wires until they
