@@ -298,3 +298,12 @@ stage.
      - 0 (sign-off)
      - 20,854
      - 29-b-c-signoff.rst
+   * - Clock repeaters after routing, first try (commit 4daa418): four repeaters for nine slow tree loads, post-route route clean (0 violations, 5,108 s); the closing swaps stopped at 4.0 ps of fast hold, under their 5.0 ps floor
+     - closing swaps, failed
+     - +10.9 (909 ps, closing swaps)
+     - 0.0
+     - +4.0
+     - 0
+     - 0 (post-route route)
+     -
+     - 30-repeater-try.rst
