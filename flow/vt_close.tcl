@@ -9,9 +9,13 @@ set_thread_count 4
 # slack of the final database. Setup: logic cells on paths under the margin go from LVT to SLVT by the ranking of
 # the timing ECO (eco/common.tcl, ranked_repair), each kept only while hold at its output stays at the target.
 # Hold: where a path at the fast corner is under the target, its launching register goes from LVT to RVT, whose
-# clock-to-output is longer, in func and then in shift. RVT registers have the same layout and pins as LVT ones,
-# their Liberty is read at both corners (corners.tcl), and the kit's rules have no width or spacing rule on the
-# threshold layers, only one against overlap. A register swap stays only if the path's hold rises, hold at the
+# clock-to-output is longer, in func and then in shift; where neither register of the path may, the launching
+# register's leaf clock buffer goes one threshold flavour slower or the capturing register's one faster. The clock
+# repeaters of the post-route edits add their delay to the subtrees they drive, which left paths from neighbouring
+# leaves under the target (run 30: -4.0 ps at the stage's start, 4.0 ps after the register swaps alone). RVT
+# registers have the same layout and pins as LVT ones, and RVT, LVT and SLVT buffers of one size the same as each
+# other; their Liberty is read at both corners (corners.tcl), and the kit's rules have no width or spacing rule on
+# the threshold layers, only one against overlap. A register swap stays only if the path's hold rises, hold at the
 # register's own inputs stays at the target (or does not fall where it was under it) and setup at its output and
 # inputs keeps the margin. The stage fails unless setup at the slow corner meets the specification's uncertainty
 # and hold at the fast corner keeps 5 ps beyond its own in both modes.
@@ -28,6 +32,8 @@ set_dont_use [get_lib_cells [lmap pattern $dont_use_patterns {string cat */ $pat
 set setup_margin 5.0
 set hold_target 6.0
 set hold_floor 5.0
+# largest slow-corner slew at a leaf's loads after its buffer goes to RVT, 5 ps under the clock-pin limit
+set leaf_slew_limit 55.0
 set uncertainty 27.3
 
 # The mode SDCs share the variable core_period, which shift.sdc sets to 10 ns, so it is cleared before each read
@@ -93,9 +99,93 @@ proc try_rvt {mode name endpoint hold_target report} {
     return 1
 }
 
+# worst slew at the slow corner, rise or fall, at a pin
+proc pin_slew {pin} {
+    set slew 0.0
+    foreach vertex [$pin vertices] {
+        foreach edge {rise fall} {
+            set slew [expr {max($slew, [$vertex slew_scenes_string $edge [sta::find_scenes slow] max 0 2])}]
+        }
+    }
+    return $slew
+}
+
+# Where neither register of a path may go to RVT, a leaf clock buffer changes flavour: the launching register's goes
+# one flavour slower (SLVT to LVT, LVT to RVT), so that every register of its leaf launches later, and if that is
+# refused, the capturing register's goes one flavour faster (RVT to LVT, LVT to SLVT), so that every register of its
+# leaf captures earlier. A change is kept only if hold at the endpoint rises, hold at the inputs and outputs of every
+# register of the leaf stays at the target (or does not fall where it was under it), setup there keeps the margin
+# (or does not fall where it was under it), and every load of the leaf reads at most 55 ps at the slow corner: a
+# weaker buffer slows the leaf's edges, and the clock-pin slew limit of 60 ps (specification, Clock tree) is read on
+# these same wires. Returns 1 if kept.
+proc try_leaf {mode name side endpoint hold_target report tried_name} {
+    upvar $tried_name tried
+    set clock_pin ""
+    foreach iterm [[sta::sta_to_db_inst [get_cells $name]] getITerms] {
+        if {[[$iterm getMTerm] getName] eq "CLK"} {
+            set clock_pin $iterm
+            break
+        }
+    }
+    if {$clock_pin eq "" || [$clock_pin getNet] eq "NULL"} {
+        return 0
+    }
+    set driver ""
+    foreach iterm [[$clock_pin getNet] getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver [[$iterm getInst] getName]
+        }
+    }
+    if {$driver eq "" || [dict exists $tried "$driver $side"]} {
+        return 0
+    }
+    dict set tried "$driver $side" 1
+    set master [get_property [get_cells $driver] ref_name]
+    if {![regexp {^(BUF.+)_ASAP7_75t_(R|L|SL)$} $master -> base flavour]} {
+        return 0
+    }
+    set step [dict get {launch {SL L L R R {}} capture {R L L SL SL {}}} $side]
+    set other [dict get $step $flavour]
+    if {$other eq "" || ![llength [get_lib_cells -quiet */${base}_ASAP7_75t_$other]]} {
+        return 0
+    }
+    set pins {}
+    set loads {}
+    foreach iterm [[$clock_pin getNet] getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend loads [get_pins [$iterm getName]]
+            if {[[[$iterm getInst] getMaster] isSequential]} {
+                set register [[$iterm getInst] getName]
+                lappend pins {*}[register_pins $register input] {*}[register_pins $register output]
+            }
+        }
+    }
+    set before [get_property [lindex [find_timing_paths -to $endpoint -path_delay min -corner fast] 0] slack]
+    set hold_before [worst $pins slack_min]
+    set setup_before [worst $pins slack_max]
+    set_master $driver ${base}_ASAP7_75t_$other
+    set after [get_property [lindex [find_timing_paths -to $endpoint -path_delay min -corner fast] 0] slack]
+    set hold_after [worst $pins slack_min]
+    set setup_after [worst $pins slack_max]
+    set slew [tcl::mathfunc::max 0.0 {*}[lmap pin $loads {pin_slew $pin}]]
+    if {$after <= $before || $hold_after < min($hold_target, $hold_before)
+            || $setup_after < min(0.0, $setup_before) || $slew > $::leaf_slew_limit} {
+        set_master $driver $master
+        puts $report [format "%s: %s leaf buffer %s to %s refused: hold %.1f -> %.1f ps at %s, leaf registers' hold\
+            %.1f -> %.1f ps, setup %.1f -> %.1f ps, slow slew %.1f ps" $mode $side $driver $other $before $after \
+            [get_full_name $endpoint] $hold_before $hold_after $setup_before $setup_after $slew]
+        return 0
+    }
+    puts $report [format "%s: %s leaf buffer %s %s -> %s_ASAP7_75t_%s (%d loads), hold %.1f -> %.1f ps at %s, slow\
+        slew %.1f ps" $mode $side $driver $master $base $other [llength $loads] $before $after \
+        [get_full_name $endpoint] $slew]
+    return 1
+}
+
 # Rounds of register swaps in the loaded mode, for every path at the fast corner under the target: the launching
-# register first, whose longer clock-to-output lifts every path it starts, and where that is refused the capturing
-# register, whose RVT flop needs less hold at its data input. Returns the number kept.
+# register first, whose longer clock-to-output lifts every path it starts, where that is refused the capturing
+# register, whose RVT flop needs less hold at its data input, and where both are refused the launching and then the
+# capturing register's leaf clock buffer (try_leaf). Returns the number kept.
 proc hold_swaps {mode hold_target report} {
     set kept 0
     set tried [dict create]
@@ -120,16 +210,24 @@ proc hold_swaps {mode hold_target report} {
                     >= $hold_target} {
                 continue
             }
+            set swapped 0
             foreach name [list $start_name $end_name] {
                 if {[dict exists $tried $name]} {
                     continue
                 }
                 dict set tried $name 1
                 if {[try_rvt $mode $name $endpoint $hold_target $report]} {
-                    incr taken
+                    set swapped 1
                     break
                 }
             }
+            foreach {name side} [list $start_name launch $end_name capture] {
+                if {!$swapped && [get_property [lindex [find_timing_paths -to $endpoint -path_delay min -corner fast] \
+                        0] slack] < $hold_target} {
+                    set swapped [try_leaf $mode $name $side $endpoint $hold_target $report tried]
+                }
+            }
+            incr taken $swapped
         }
         incr kept $taken
         flush $report
@@ -157,7 +255,7 @@ incr registers [hold_swaps shift $hold_target $report]
 puts $report [hold_summary "shift, after the swaps"]
 set shift_hold [lmap path_end [find_timing_paths -path_delay min -corner fast -group_path_count 1] {$path_end slack}]
 load_mode func
-puts $report [timing_summary "func, after $logic logic swaps to SLVT and $registers register swaps to RVT"]
+puts $report [timing_summary "func, after $logic logic swaps to SLVT and $registers register and leaf buffer swaps"]
 
 if {[net_pins] ne $before} {
     error "vt_close: a net's pins changed under a Vt swap"
