@@ -34,10 +34,14 @@ check-ref-port`). The layouts of release 1.0 and of revision C before that
 commit let such runs hold an access for as long as they went on. The RTL of
 commit 9a5188a (the same synthesized netlist, with two comments corrected)
 and the flow of commit f90ff01 (post-route route of the whole block from
-its guides, then closing Vt swaps) make the current netlist freeze. Run 28
-(runs/28-mended-layout.rst) laid out and signed off revision A and built
-B's and C's rounds, and run 29 (runs/29-b-c-signoff.rst) signed off B and
-C. The tables below give those runs' figures.
+its guides, then closing Vt swaps) made the layouts of runs 28
+(runs/28-mended-layout.rst), which laid out and signed off revision A and
+built B's and C's rounds, and 29 (runs/29-b-c-signoff.rst), which signed
+off B and C. The tables below give those runs' figures. Those layouts
+miss the clock-tree slew limit (Status). The current netlist freeze is the
+same RTL with the flow of commit fd61681, whose post-route edits add clock
+repeaters and whose closing swaps may change a leaf clock buffer's
+threshold flavour; its layout is being built (run 31).
 
 **Release 1.0 is commit 4994ce8**, as `make signoff` built both revisions
 from a clean checkout of it in run 22 (runs/22-release.rst): SIGNOFF PASS
@@ -123,7 +127,7 @@ start of C's. The RTL, the base's SDC (`constraints/fde.sdc`, `func.sdc`,
 `shift.sdc`), every file under `flow/`, `eco/common.tcl` (which the closing
 swaps source) and the Makefile's stages stay as they are, so that `make`
 rebuilds that database. `signoff/frozen_base.sha256` lists those files'
-hashes (76 entries, written for the flow of commit f90ff01), and the own
+hashes (76 entries, written for the flow of commit fd61681), and the own
 check `make check-freeze` (also in `make ci`) fails on any change; it was
 seen to fail on a copy with one stage script changed (`make
 check-freeze-fault`). In run 29, `make` in a fresh checkout redid the
@@ -135,23 +139,29 @@ record). No clean build of the current freeze from the RTL has run yet.
 Open, with their reasons:
 
 - Clock-tree slew, an own check stricter than sign-off's: `check-clock-slew`,
-  `eco-check-clock-slew` and `c-check-clock-slew` fail on the same 16
-  pin-corners over 60 ps in each mode (worst 82.2 ps slow, 82.5 ps fast at
-  `clock_split_48/A`), all inputs of tree buffers, none a register's clock
-  pin (run 29). At the slow corner they are four loads of
-  `clknet_5_15_0_clk_core_regs` (71.0 to 82.2 ps), where a
+  `eco-check-clock-slew` and `c-check-clock-slew` fail on the layouts of
+  runs 28 and 29, on the same 16 pin-corners over 60 ps in each mode (worst
+  82.2 ps slow, 82.5 ps fast at `clock_split_48/A`), all inputs of tree
+  buffers, none a register's clock pin (run 29). At the slow corner they are
+  four loads of `clknet_5_15_0_clk_core_regs` (71.0 to 82.2 ps), where a
   `BUFx24_ASAP7_75t_L`, the largest buffer, drives five tree buffers over
   119 um of wire, 100 um of it on M4, with 26 ps at its output, so the
   wire's resistance sets it; one load of `clknet_5_7_0_clk_core_regs`
   (61.8 ps); and the input of `eco_clock_0` (63.3 ps), the driver copy
-  that the post-route edits add for a leaf net, on a 151 um input net.
-  Those edits move slow loads to a copy of the driver only when they are
-  at most half of the net's loads, so they leave the two upper nets as
-  they are. Mending it needs a change to those edits,
-  that is, a new freeze, the whole-block post-route route and closing
-  swaps again, B's and C's rounds and the three sign-off runs. Sign-off's
-  `clocks` check, which reads register clock pins, passes at 32.5 ps.
-  Because `make signoff` runs these own checks, it fails at this commit.
+  that the post-route edits of that flow (commit bea96fb and earlier) add
+  for a leaf net, on a 151 um input net. Those edits moved slow loads to a
+  copy of the driver only when they were at most half of the net's loads,
+  so they left the two upper nets as they were. Sign-off's `clocks` check,
+  which reads register clock pins, passes at 32.5 ps. Since commit 4daa418
+  the post-route edits move every tree load over 50 ps at the slow corner
+  to a repeater on its own net, placed between the driver and the load
+  group (specification, Clock tree). The first try (run 30,
+  runs/30-repeater-try.rst) routed clean but stopped at the closing swaps
+  with 4.0 ps of fast hold, under their 5 ps floor, on a path captured
+  below a repeater; since commit fd61681 the closing swaps may also change
+  the flavour of a leaf clock buffer. Run 31 builds that flow from the RTL
+  on a new machine; until its own checks and the three sign-off runs pass,
+  `make signoff` fails and the miss stands in `signoff/pending`.
 - Release of the mended design: `make signoff` from a clean checkout with
   `--release` at every level has not been run. Release 1.1 of commit 33cc514
   (run 26) was not finished and is not to be made, since it carries the
@@ -284,11 +294,15 @@ floorplan check. The stages are `make synth`,
 `floorplan`, `pdn`, `global_place`, `place`, `scan`, `cts`, `clock_nets`
 (repair of slow tree nets after a first global route), `global_route`,
 `route` (detailed route, fill and the extracted timing report), `eco` (the
-post-route repair: edits with extracted parasitics and an incremental global
+post-route repair: edits with extracted parasitics, which move every
+clock-tree load over 50 ps at the slow corner to a repeater of its own and
+then repair slew, capacitance, setup and hold, and an incremental global
 route of the nets they changed, then one detailed route of the whole block
 from its route guides, which fails on any violation or unrouted net left,
-and fill, then closing Vt swaps timed on that database's extraction, which
-fail below 0 ps of setup or 5 ps of hold), `gds` and `picture`, each saving its database under `build/flow/` and rerun only when
+and fill, then closing Vt swaps timed on that database's extraction (logic
+cells to SLVT, registers to RVT, leaf clock buffers one flavour slower at a
+launching register or faster at a capturing one), which fail below 0 ps of
+setup or 5 ps of hold), `gds` and `picture`, each saving its database under `build/flow/` and rerun only when
 the content of its inputs changes. Every stage appends its wall time and peak
 memory to `build/flow/stage_times.txt`. The sign-off command and the own
 checks read the post-route database (`build/flow/7_eco`).
