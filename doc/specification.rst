@@ -776,12 +776,19 @@ gated registers are brought to the mean arrival of the free ones by repeaters
 ahead of the clock-gate tree. The registers on port paths, which include the
 ends of the scan chains, are brought within 15 ps of their mean by moving a
 late one above its leaf buffer or giving an early one delay buffers of its
-own. In the layout of run 28 six tree-buffer inputs still read 61.8 to
-82.2 ps at the slow corner: four loads of one upper-level net, whose largest
-driver has 119 um of wire to them, mostly on M4, one load of another, and
-the input of a driver copy added after routing, which lengthened its input
-net to 151 um. The two upper-level nets have more than half of their loads
-slow, so they were not shared. Every register's clock pin meets the limit.
+own. The far loads of an upper tree net can still read more than the limit
+once routed, where a long wire on M4 sets their slew and a larger driver
+does not shorten it (82.2 ps in the layout of run 28). After routing,
+every tree load that reads over 50 ps at the slow corner on the extracted
+layout therefore moves to a repeater of its own on the same net, of its
+driver's size, together with the other slow loads within 50 um of it; the
+repeater stands on the line from the driver to the group's centre, where
+the larger of the Elmore delays of its input and output wires is least,
+and the whole block is then routed again. The 10 ps below the limit
+allow for that route. The closing swaps that follow may give a leaf
+buffer a slower threshold flavour only while its loads stay at or under
+55 ps. The project's clock slew check reads every pin of the tree on the
+final layout, at each corner and in each mode.
 
 The 18 macros are clocked from an early branch, 65.2 to 79.4 ps ahead of
 their neighbouring registers at the fast corner and 90.9 to 120.5 ps at the
