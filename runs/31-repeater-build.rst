@@ -54,8 +54,8 @@ process), on a machine of 15 cores and 47 GB without swap:
 The detailed route's first iteration took 6 h 17 min of CPU time (run 26:
 3 h 55 min, run 23: 2 h 48 min) and gave 48,386 violations, then 6,903,
 4,844, 167 and 1 after the next four; one violation stayed through the
-iterations to the 26th, after which the route ended with 0 violations and
-0 antenna violations.
+later iterations (the log names the 25th) until the route ended with 0
+violations and 0 antenna violations.
 
 Results so far
 --------------
