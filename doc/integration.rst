@@ -591,7 +591,9 @@ Its known limits:
   period, rounded up) and +10.5 ps of slack at the slow corner.
 - Six clock-tree buffer inputs exceed the 60 ps slew limit at the slow
   corner (up to 82.2 ps), as described under Clocks and port timing. The
-  registers' clock pins meet it.
+  registers' clock pins meet it. The current flow moves such loads to
+  clock repeaters after routing; its layout is not yet signed off, and the
+  figures in these notes are those of runs 28 and 29.
 - Sign-off finds no antenna rules in the kit, so antennas are not checked.
 - Flat timing with the top level, dynamic drop and timing in capture mode
   have not been run.
