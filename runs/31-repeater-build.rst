@@ -71,7 +71,9 @@ Results so far
 Not reached when this record was written
 ----------------------------------------
 
-The post-route route of the whole block (started at 02:08 UTC), its
+The post-route route of the whole block, which started at 02:07 UTC and
+was still routing at 04:51 UTC, 2 h 44 min later (run 30: 5,108 s in all
+on another machine), with about 44 GB of the machine's memory in use; its
 report, the closing swaps with the leaf buffer step, the clock-tree slew
 check on the final database, the stream, the picture, the three sign-off
 runs, B's and C's rounds, and the own checks and views.
