@@ -150,14 +150,18 @@ proc register_swaps {hold_target passes report} {
     return $total
 }
 
-# Hold in shift mode at the fast corner: every cell that this round changed on a path under the target goes back
-# to its start master, until no such path holds a changed cell. The shift SDC stays loaded afterwards.
+# Hold in shift mode at both corners: every cell that this round changed on a path under the target at either
+# corner goes back to its start master, until no such path holds a changed cell. The shift SDC stays loaded
+# afterwards.
 proc shift_backout {masters hold_target report} {
     read_sdc constraints/shift.sdc
     set reverted {}
     for {set step 1} {$step <= 20} {incr step} {
-        set paths [find_timing_paths -path_delay min -corner fast -group_path_count 1000000 -endpoint_path_count 1 \
-            -slack_max $hold_target]
+        set paths {}
+        foreach corner {fast slow} {
+            lappend paths {*}[find_timing_paths -path_delay min -corner $corner -group_path_count 1000000 \
+                -endpoint_path_count 1 -slack_max $hold_target]
+        }
         set back [dict create]
         foreach path_end $paths {
             foreach pin [[$path_end path] pins] {
@@ -179,9 +183,8 @@ proc shift_backout {masters hold_target report} {
             lappend reverted $name
         }
     }
-    set hold [lmap path_end [find_timing_paths -path_delay min -corner fast -group_path_count 1] {$path_end slack}]
-    puts $report [format "shift: %d changes backed out, fast hold WNS %.1f ps" [llength $reverted] \
-        [expr {1e12 * [tcl::mathfunc::min {*}$hold]}]]
+    puts $report [format "shift: %d changes backed out, fast hold WNS %.1f ps, slow hold WNS %.1f ps" \
+        [llength $reverted] [hold_wns fast] [hold_wns slow]]
     flush $report
     return $reverted
 }

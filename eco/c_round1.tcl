@@ -35,12 +35,15 @@ puts $report [timing_summary "after $logic logic and $registers register swaps (
 
 # A register's scan output is timed only in shift mode, so hold there is checked after the swaps.
 set reverted [shift_backout $masters $hold_target $report]
+set misses [hold_floor_misses shift]
 
 read_sdc constraints/func_833.sdc
 set_clock_uncertainty -setup [expr {27.3 + $setup_margin}] [get_clocks clk_core]
 puts $report [timing_summary "after the back-out (setup against $setup_margin ps margin)"]
 set_clock_uncertainty -setup 27.3 [get_clocks clk_core]
 puts $report [timing_summary "round 1, func at 833 ps"]
+puts $report [format "hold in func_833: fast WNS %.1f ps, slow WNS %.1f ps" [hold_wns fast] [hold_wns slow]]
+lappend misses {*}[hold_floor_misses func_833]
 set changed 0
 set slvt 0
 foreach inst [[ord::get_db_block] getInsts] {
@@ -61,6 +64,9 @@ if {[net_pins] ne $before} {
     error "round 1: a net's pins changed under a Vt swap"
 }
 close $report
+if {[llength $misses]} {
+    error "round 1: [join $misses {; }]"
+}
 write_db $out/7_eco.odb
 write_def $out/7_eco.def
 write_verilog $out/7_eco.v

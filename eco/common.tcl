@@ -14,6 +14,31 @@ proc timing_summary {label} {
         [expr {1e12 * [tcl::mathfunc::min {*}$hold]}]]
 }
 
+# Hold floors in ps beyond the specification's 8 ps of hold uncertainty, which the closing swaps and every ECO round
+# must leave at each corner. Sign-off extracts the layout afresh; at the slow corner the flow's hold and sign-off's
+# agreed (run 28: 8.9 ps in the routed database's report and at sign-off), so 2 ps is kept there, and the fast
+# corner keeps the 5 ps of the earlier stages.
+set ::hold_floor [dict create fast 5.0 slow 2.0]
+
+# worst hold slack in ps at one corner in the loaded mode
+proc hold_wns {corner} {
+    set hold [lmap path_end [find_timing_paths -path_delay min -corner $corner -group_path_count 1] {$path_end slack}]
+    return [expr {1e12 * [tcl::mathfunc::min {*}$hold]}]
+}
+
+# the corners of the loaded mode whose hold is under its floor, as text; empty if none
+proc hold_floor_misses {mode} {
+    set misses {}
+    foreach corner {fast slow} {
+        set wns [hold_wns $corner]
+        if {$wns < [dict get $::hold_floor $corner]} {
+            lappend misses [format "hold %.1f ps at the %s corner in %s (floor %.1f ps)" $wns $corner $mode \
+                [dict get $::hold_floor $corner]]
+        }
+    }
+    return $misses
+}
+
 proc instance_masters {} {
     set masters [dict create]
     foreach inst [[ord::get_db_block] getInsts] {

@@ -17,7 +17,8 @@ foreach corner {slow fast} {
 set_dont_use [get_lib_cells [lmap pattern $dont_use_patterns {string cat */ $pattern}]]
 
 # Setup is repaired to 5 ps beyond the specification's 27.3 ps of uncertainty, for what sign-off's extraction
-# reads apart from the flow's. Hold at the fast corner is kept at 6 ps, 1 ps above the base's margin.
+# reads apart from the flow's. Hold at each swapped cell's output is kept at 6 ps at both corners, and the round
+# fails if hold in func falls under its floor (eco/common.tcl) at either corner.
 set setup_margin 5.0
 set hold_target 6.0
 set_clock_uncertainty -setup [expr {27.3 + $setup_margin}] [get_clocks clk_core]
@@ -36,10 +37,15 @@ sta::redirect_string_begin
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 puts $report [sta::redirect_string_end]
 
+set misses [hold_floor_misses func_877]
+puts $report [format "hold in func_877: fast WNS %.1f ps, slow WNS %.1f ps" [hold_wns fast] [hold_wns slow]]
 if {[net_pins] ne $before} {
     error "round 1: a net's pins changed under a Vt swap"
 }
 close $report
+if {[llength $misses]} {
+    error "round 1: [join $misses {; }]"
+}
 write_db $out/7_eco.odb
 write_def $out/7_eco.def
 write_verilog $out/7_eco.v
