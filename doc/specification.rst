@@ -787,7 +787,9 @@ the larger of the Elmore delays of its input and output wires is least,
 and the whole block is then routed again. The 10 ps below the limit
 allow for that route. The closing swaps that follow may give a leaf
 buffer a slower threshold flavour only while its loads stay at or under
-55 ps. The project's clock slew check reads every pin of the tree on the
+55 ps; a macro's end buffer counts as a leaf buffer, so that a slower one
+shortens the macro's lead where a read path is under its hold target,
+while hold at the macro's inputs keeps that target. The project's clock slew check reads every pin of the tree on the
 final layout, at each corner and in each mode.
 
 The 18 macros are clocked from an early branch, 65.2 to 79.4 ps ahead of
@@ -857,11 +859,18 @@ nets (run 28: setup -1.4 ps and fast-corner hold +4.1 ps after it, where
 the edits had read +12.0 ps and +8.0 ps). The base therefore closes on its
 routed database with threshold swaps alone, which keep every wire, timed on
 that database's extracted parasitics: logic cells go from LVT to SLVT for
-setup, by the ECO's ranking, and for a path under 6 ps of hold at the fast
-corner, in ``func`` or ``shift``, its launching register goes from LVT to
-RVT, whose clock-to-output is longer, or its capturing register where the
-launching one's setup refuses. RVT is used nowhere else (run 28: one logic
-swap and ten registers).
+setup, by the ECO's ranking, and for a path under 6 ps of hold, at the fast
+corner and then at the slow one, in ``func`` or ``shift``, its launching
+register goes from LVT to RVT, whose clock-to-output is longer, or its
+capturing register where the launching one's setup refuses, or else a leaf
+clock buffer changes flavour (Clock tree). RVT is used nowhere else (run
+28: one logic swap and ten registers). The closing swaps, and every round
+of the ECO revisions, fail unless hold keeps 5 ps beyond its uncertainty at
+the fast corner and 2 ps at the slow one in both modes. At the slow corner
+the memories' read paths are the closest to their bound, since a memory has
+one typical view, whose clock-to-output does not slow down with the
+registers' clock buffers; there the flow's extraction and sign-off's agreed
+(run 28: +8.9 ps in both), so 2 ps suffices.
 
 Revision C, the 1.20 GHz speed grade, is a timing ECO on revision B's
 routed database under the same rules, with at most 4% of the frozen
@@ -872,7 +881,7 @@ endpoint loses 44 ps of slack, so B's worst endpoint (+5.0 ps) moves to
 about -39 ps. The port budgets become 333.2 ps (40%) on the inputs and
 374.9 ps (45%) on the outputs. Revision C's rounds repair setup to 5 ps
 beyond the uncertainty at the slow corner, as B's round did. A Vt swap is
-taken only while hold at the fast corner keeps 6 ps, and a change that
+taken only while hold at both corners keeps 6 ps, and a change that
 moves pins only while it keeps 8 ps, because rerouting has cost up to 2 ps
 of hold. Hold is timed again in ``func`` and ``shift`` after each round,
 since a register's scan output is timed only in ``shift``, and a change

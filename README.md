@@ -39,9 +39,10 @@ its guides, then closing Vt swaps) made the layouts of runs 28
 built B's and C's rounds, and 29 (runs/29-b-c-signoff.rst), which signed
 off B and C. The tables below give those runs' figures. Those layouts
 miss the clock-tree slew limit (Status). The current netlist freeze is the
-same RTL with the flow of commit fd61681, whose post-route edits add clock
+same RTL with the flow of commit a3b36b7, whose post-route edits add clock
 repeaters and whose closing swaps may change a leaf clock buffer's
-threshold flavour; its layout is being built (run 31).
+threshold flavour and repair hold at both corners; its layout is being
+built (run 32).
 
 **Release 1.0 is commit 4994ce8**, as `make signoff` built both revisions
 from a clean checkout of it in run 22 (runs/22-release.rst): SIGNOFF PASS
@@ -127,7 +128,7 @@ start of C's. The RTL, the base's SDC (`constraints/fde.sdc`, `func.sdc`,
 `shift.sdc`), every file under `flow/`, `eco/common.tcl` (which the closing
 swaps source) and the Makefile's stages stay as they are, so that `make`
 rebuilds that database. `signoff/frozen_base.sha256` lists those files'
-hashes (76 entries, written for the flow of commit fd61681), and the own
+hashes (76 entries, written for the flow of commit a3b36b7), and the own
 check `make check-freeze` (also in `make ci`) fails on any change; it was
 seen to fail on a copy with one stage script changed (`make
 check-freeze-fault`). In run 29, `make` in a fresh checkout redid the
@@ -137,6 +138,18 @@ byte for byte (the streams were written again and not compared record by
 record). No clean build of the current freeze from the RTL has run yet.
 
 Open, with their reasons:
+
+- Hold at the slow corner: up to commit fd61681 the closing swaps searched
+  and checked hold after the post-route route at the fast corner only, and
+  B's and C's rounds checked no hold floor, so a layout of that flow could
+  reach sign-off with a memory read path under its hold bound at the slow
+  corner, where the read paths are the tightest. Since commit a3b36b7 the
+  closing swaps repair hold at both corners in both modes (a memory's end
+  buffer may take a slower flavour, a capturing register's leaf buffer a
+  faster one), and the closing swaps and B's and C's rounds fail unless
+  hold keeps 5 ps beyond its uncertainty at the fast corner and 2 ps at the
+  slow one. No layout of this flow has reached the closing swaps yet (run
+  32 is building it).
 
 - Clock-tree slew, an own check stricter than sign-off's: `check-clock-slew`,
   `eco-check-clock-slew` and `c-check-clock-slew` fail on the layouts of
