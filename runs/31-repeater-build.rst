@@ -1,12 +1,14 @@
-Run 31: the flow of commit fd61681 built from the RTL (in progress)
-===================================================================
+Run 31: the flow of commit fd61681 built from the RTL (stopped)
+===============================================================
 
 The current netlist freeze, the RTL of commit 9a5188a with the flow of
 commit fd61681 (clock repeaters in the post-route edits, leaf buffer
 swaps in the closing swaps), built by ``make`` from the RTL on a new
 machine whose build folder was empty, at the flow's fixed thread counts.
-Nothing else ran beside the two routes. This record is written while the
-run goes on; what it has not reached is listed at the end.
+Nothing else ran beside the two routes. The session's time ran out during
+the post-route route, so the run stopped there; what it did not reach is
+listed at the end. Run 32 built the same layout with the flow of commit
+a3b36b7 and went on from there.
 
 Stage times
 -----------
@@ -68,8 +70,8 @@ Results so far
   on the routed database's extraction), and the same counts: 113 cells
   added, 34 resized, 221 nets changed and lost their wires.
 
-Not reached when this record was written
-----------------------------------------
+Not reached
+-----------
 
 The post-route route of the whole block, which started at 02:07 UTC and
 was still routing at 04:51 UTC, 2 h 44 min later (run 30: 5,108 s in all

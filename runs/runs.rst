@@ -307,3 +307,21 @@ stage.
      - 0 (post-route route)
      -
      - 30-repeater-try.rst
+   * - The flow of commit fd61681 (clock repeaters after routing, leaf buffer swaps) built from the RTL on a new machine: detailed route clean (2 h 55 min), post-route edits as in run 30; stopped in the post-route route when the session's time ran out
+     - post-route route, stopped
+     - -0.2 (909 ps, routed database)
+     -
+     - +1.3 (fast, routed database)
+     - 0
+     - 0 (detailed route)
+     -
+     - 31-repeater-build.rst
+   * - The flow of commit a3b36b7 (closing swaps repair and check hold at both corners) built from the RTL: the same layout as run 31 up to the closing swaps, which found -0.0 ps of slow-corner hold on a memory read path and kept 116 swaps (98 registers and 11 leaf buffers at the fast corner, 2 registers and 5 leaf buffers at the slow one); clock-tree slew check passes (worst 48.8 ps); revision A SIGNOFF PASS with ``--record``
+     - revision A signed off
+     - +10.9 (909 ps)
+     - 0.0
+     - +5.8 (fast), +6.5 (slow)
+     - 0
+     - 0 (sign-off)
+     - 20,855
+     - 32-slow-hold.rst

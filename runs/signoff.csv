@@ -2,20 +2,20 @@ name,figure,value
 fde,bench_latency_cycles,3209
 fde,bench_latency_spread_cycles,0
 fde,bench_samples_per_cycle,1
-fde,cell_area_um2,20853.9
+fde,cell_area_um2,20855.4
 fde,core_area_um2,50424.2
 fde,die_area_um2,53538.5
 fde,die_aspect,2.5
 fde,excepted_endpoints,2936
 fde,exceptions,10
-fde,hold_slack_ns,0.006024
+fde,hold_slack_ns,0.005833
 fde,max_delays_ns,10.909
 fde,period_ns,0.909
-fde,power_mw,191.987
-fde,setup_slack_ns,0.01048
+fde,power_mw,191.99
+fde,setup_slack_ns,0.010884
 fde,synth_cells,137506
 fde,timed_endpoints,84948
-fde,wire_length_um,670257
+fde,wire_length_um,670190
 fde-c,bench_latency_cycles,3209
 fde-c,bench_latency_spread_cycles,0
 fde-c,bench_samples_per_cycle,1
