@@ -115,7 +115,7 @@ PASS**, 29 checks passed (antenna, rebuilt, levels, faults and record not
 applicable), in 43 min 49 s with a largest process of 21.0 GB. From its
 report (``build/signoff/fde/report.json``):
 
-* setup +10.88 ps (slow), +257.5 ps (typical), +323.5 ps (fast) in
+* setup +10.88 ps (slow), +257.4 ps (typical), +323.5 ps (fast) in
   ``func``;
 * hold in ``func`` and ``shift``: +6.52 ps at the slow corner, at
   ``u_est.u_acc2.u_mem/rdata_out[39]`` to ``u_est.acc_rdata_q[103]``;

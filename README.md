@@ -10,10 +10,11 @@ block with 18 SRAM macros, for 1.10 GHz (550 Mbaud), with a later 1.14 GHz
 revision by timing ECO and a 1.20 GHz speed grade. A mend of the channel
 estimator's reference port changed the RTL after all three revisions had
 been signed off, so the three were laid out again from the mended RTL. At
-this commit the design is not signed off: sign-off gives SIGNOFF PASS for
-all three revisions of the mended RTL (revision A in run 28, B and C in
-run 29), but the project's own clock-tree slew check fails in all three,
-so `make signoff` fails (see Status).
+this commit the design is not signed off as a whole: revision A of the
+current netlist freeze gives SIGNOFF PASS and passes the project's
+clock-tree slew check (run 32); revisions B and C of that freeze are being
+signed off, and `make signoff` from a clean checkout has not been run
+(see Status).
 
 <img src="runs/fde_layout.png" alt="routed layout, cells coloured by unit, worst setup path" width="640">
 
@@ -41,8 +42,9 @@ off B and C. The tables below give those runs' figures. Those layouts
 miss the clock-tree slew limit (Status). The current netlist freeze is the
 same RTL with the flow of commit a3b36b7, whose post-route edits add clock
 repeaters and whose closing swaps may change a leaf clock buffer's
-threshold flavour and repair hold at both corners; its layout is being
-built (run 32).
+threshold flavour and repair hold at both corners. Run 32
+(runs/32-slow-hold.rst) built its layout from the RTL and signed off
+revision A; revision A's table below gives that run's figures.
 
 **Release 1.0 is commit 4994ce8**, as `make signoff` built both revisions
 from a clean checkout of it in run 22 (runs/22-release.rst): SIGNOFF PASS
@@ -50,29 +52,31 @@ with `--release` for both sign-off configurations, and every own check of
 both revisions and their views passed. Release 1.0 has the reference port
 fault. The scripts of its post-route route in passes are kept in
 `retired/post_route_passes/`, and run from a checkout of 4994ce8 or 33cc514.
-This README's figures were written with run 29's record: revision A's are
-run 28's (record in commit f97c9a8), B's, C's and the own checks' run 29's.
+This README's figures were written with run 32's record: revision A's are
+run 32's (record in commit 83905a3) where the table names run 32, and B's,
+C's and the own checks' are still run 29's, on the layouts of the earlier
+flow.
 
-### Revision A: base, 1.10 GHz (mended RTL, run 28)
+### Revision A: base, 1.10 GHz (mended RTL, run 32)
 
 | Target | Specification | Result | Run |
 | --- | --- | --- | --- |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed (antenna, rebuilt, levels, faults, record not applicable), the run with `--record` that wrote `fde`'s rows in `runs/signoff.csv`; not yet with `--release` | run 28 |
-| Core clock | 1.10 GHz (909 ps), slow corner, 5% OCV | setup +10.5 ps (slow), +257.0 ps (typical), +325.7 ps (fast), in `func` | run 28 |
-| Hold | 8 ps uncertainty, 5 ps beyond it at the fast corner | +8.9 ps (slow), +8.4 ps (typical), +6.0 ps (fast), in `func` and `shift` | run 28 |
-| Throughput | 1 sample per cycle | 1.0000 (bench run `workload`) | run 28 |
-| Latency | constant, at most 3,232 cycles | at most 3,209 cycles, spread 0, bench clock 909 ps, on the RTL (sign-off's bench runs); sign-off's gate-level runs on the routed netlist pass | run 28 |
-| Function | every output against the model | 12 bench runs bit for bit on the RTL; `gatesim` passes 24 items | run 28 |
-| Coverage | 90% of lines and branches | 99.8% of lines, 99.4% of branches | run 28 |
-| Mutants | 85% of 30, 70% of 20 in control | 28 of 30, 14 of 20 | run 28 |
-| Size | about 50,000 cells (limit 150,000 after synthesis) | 137,524 after synthesis at W = 12; 127,980 in sign-off's count (buffers and ties aside) | runs 27, 28 |
-| Outline | 2.5:1, 52% at the floorplan | core 355.05 x 142.02 um (50,424 um2), die 365.85 x 146.34 um (53,538 um2); pinned | run 28 |
-| Clocks | clock-pin slew at most 60 ps; port registers within 30 ps of their mean | `clk_core` insertion 391.7 to 488.8 ps (slow, flow's report), port skew 17.7 ps (slow, sign-off), clock-pin slew 32.5 ps (typical, sign-off); **worst tree-pin slew 82.2 ps at the slow corner, over the 60 ps limit** (`check-clock-slew`) | runs 28, 29 |
-| Macro clock lead | at least 60 ps at the fast corner | 65.2 to 79.4 ps (extracted) | run 28 |
-| Static IR drop | 3% per rail | 1.92% (VDD) and 1.85% (VSS) at the workload's 192.0 mW, worst at `u_ifft.u_dl1.u_mem` | run 28 |
-| Routing | no overflow, no DRC | global route without overflow; detailed route clean; the post-route route of the whole block clean (0 violations); sign-off routing, DRC and LVS pass | runs 27, 28 |
-| Closing | Vt swaps on the routed database | 1 logic cell to SLVT, 10 registers to RVT: setup -1.4 to +10.5 ps, fast hold +4.1 to +6.0 ps | run 28 |
-| Rebuild | `make signoff` from a clean checkout | not run for the mended RTL | |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed (antenna, rebuilt, levels, faults, record not applicable), the run with `--record` that wrote `fde`'s rows in `runs/signoff.csv`; not yet with `--release` | run 32 |
+| Core clock | 1.10 GHz (909 ps), slow corner, 5% OCV | setup +10.9 ps (slow), +257.4 ps (typical), +323.5 ps (fast), in `func` | run 32 |
+| Hold | 8 ps uncertainty, 5 ps beyond it at the fast corner | +6.5 ps (slow), +10.4 ps (typical), +5.8 ps (fast), in `func` and `shift` | run 32 |
+| Throughput | 1 sample per cycle | 1.0000 (bench run `workload`) | run 32 |
+| Latency | constant, at most 3,232 cycles | at most 3,209 cycles, spread 0, bench clock 909 ps, on the RTL (sign-off's bench runs); sign-off's gate-level runs on the synthesized and the routed netlist pass from four initial states | run 32 |
+| Function | every output against the model | 12 bench runs bit for bit on the RTL; `gatesim` passes 24 items | run 32 |
+| Coverage | 90% of lines and branches | 99.8% of lines, 99.4% of branches | run 32 |
+| Mutants | 85% of 30, 70% of 20 in control | 28 of 30, 14 of 20 | run 32 |
+| Size | about 50,000 cells (limit 150,000 after synthesis) | 137,506 after synthesis at W = 12; 127,984 in sign-off's count (buffers and ties aside) | run 32 |
+| Outline | 2.5:1, 52% at the floorplan | core 355.05 x 142.02 um (50,424 um2), die 365.85 x 146.34 um (53,538 um2); pinned | run 32 |
+| Clocks | clock-pin slew at most 60 ps; port registers within 30 ps of their mean | `clk_core` latency 390.9 ps mean (slow, sign-off), port skew 18.7 ps (slow, sign-off), clock-pin slew 36.1 ps (typical, sign-off); worst tree-pin slew **48.8 ps at the slow corner** (60 ps limit) at `clock_split_30/A`, 0 of 25,394 tree pins over 60 ps at any corner (`check-clock-slew`) | run 32 |
+| Macro clock lead | at least 60 ps at the fast corner | 65.2 to 79.4 ps (extracted, layout of run 28; not measured again) | run 28 |
+| Static IR drop | 3% per rail | 1.92% (VDD) and 1.85% (VSS) at the workload's 192.0 mW, worst at `u_ifft.u_dl1.u_mem` | run 32 |
+| Routing | no overflow, no DRC | global route without overflow; detailed route clean; the post-route route of the whole block clean (0 violations); sign-off routing, DRC and LVS pass | run 32 |
+| Closing | Vt swaps on the routed database | 116 swaps, no logic cell: 98 registers to RVT and 11 leaf clock buffers for the fast corner, 2 registers to RVT and 5 leaf buffers to SLVT for the slow one; setup +10.9 ps; hold -4.0 to +5.8 ps (fast), -0.0 to +6.5 ps (slow) | run 32 |
+| Rebuild | `make signoff` from a clean checkout | not run for the current freeze | |
 
 ### Revision B: timing ECO, 1.14 GHz (mended RTL, run 29)
 
@@ -113,13 +117,16 @@ are in the records of runs 21, 22, 24 and 25.
 
 ## Status
 
-Not signed off at this commit: the own clock-tree slew check fails (below).
-`signoff run` with `--record` gave SIGNOFF PASS with 29 checks passed for
-revision A (`signoff/fde.toml`, run 28), revision B (`fde_eco.toml`, run
-29) and revision C (`fde_c.toml`, run 29), and wrote their rows of
-`runs/signoff.csv`. `make check-ref-port` passes. Every own check of the
-three revisions passes except the clock-tree slew check (below), and the
-views of the three revisions were written and read back (run 29).
+Not signed off as a whole at this commit. Run 32 built the current netlist
+freeze from the RTL: `signoff run signoff/fde.toml --record` gave SIGNOFF
+PASS with 29 checks passed for revision A and wrote its rows of
+`runs/signoff.csv`, and `make check-clock-slew` passes on it (worst 48.8 ps
+at the slow corner). Revisions B (`fde_eco.toml`) and C (`fde_c.toml`) of
+that layout, and the own checks and views of all three, had not finished
+when this was written; the figures of B and C and the own-check table below
+are still run 29's, on the earlier flow's layouts, where every own check
+passed but the clock-tree slew check (82.2 ps). `make check-ref-port`
+passes.
 
 **Netlist freeze.** The base's final routed database and netlist as `make`
 builds them from the RTL and flow files of this commit (`build/flow/7_eco.odb`,
@@ -135,7 +142,10 @@ check-freeze-fault`). In run 29, `make` in a fresh checkout redid the
 post-route edits, the closing swaps and B's and C's rounds from the
 committed scripts, and wrote the same databases and netlists as run 28,
 byte for byte (the streams were written again and not compared record by
-record). No clean build of the current freeze from the RTL has run yet.
+record). Run 32 built the current freeze from the RTL in an empty build
+folder (the stages up to the post-route route were started at commit
+881f355, whose files for them are the same); `make signoff` from a clean
+checkout of it has not run.
 
 Open, with their reasons:
 
@@ -148,8 +158,11 @@ Open, with their reasons:
   buffer may take a slower flavour, a capturing register's leaf buffer a
   faster one), and the closing swaps and B's and C's rounds fail unless
   hold keeps 5 ps beyond its uncertainty at the fast corner and 2 ps at the
-  slow one. No layout of this flow has reached the closing swaps yet (run
-  32 is building it).
+  slow one. In run 32 the closing swaps started from -0.0 ps at the slow
+  corner on the read path `u_est.u_acc0.u_mem/rdata_out[15]` to
+  `u_est.acc_rdata_q[207]` and left +6.5 ps, and revision A's sign-off
+  reads +6.52 ps at the slow corner in `func` and `shift`. The item stays
+  open until B's and C's sign-off runs on that layout pass.
 
 - Clock-tree slew, an own check stricter than sign-off's: `check-clock-slew`,
   `eco-check-clock-slew` and `c-check-clock-slew` fail on the layouts of
@@ -172,9 +185,14 @@ Open, with their reasons:
   runs/30-repeater-try.rst) routed clean but stopped at the closing swaps
   with 4.0 ps of fast hold, under their 5 ps floor, on a path captured
   below a repeater; since commit fd61681 the closing swaps may also change
-  the flavour of a leaf clock buffer. Run 31 builds that flow from the RTL
-  on a new machine; until its own checks and the three sign-off runs pass,
-  `make signoff` fails and the miss stands in `signoff/pending`.
+  the flavour of a leaf clock buffer. Run 31 built that flow up to the
+  post-route route and stopped there when the session's time ran out; run
+  32 built it with the closing swaps of commit a3b36b7, and
+  `check-clock-slew` passes on revision A's final layout: 0 of 25,394 tree
+  pins over 60 ps at any corner in either mode, worst 48.8 ps at
+  `clock_split_30/A` at the slow corner. Until B's and C's checks pass on
+  that layout too, the miss stands in `signoff/pending` with run 29's
+  figure.
 - Release of the mended design: `make signoff` from a clean checkout with
   `--release` at every level has not been run. Release 1.1 of commit 33cc514
   (run 26) was not finished and is not to be made, since it carries the
