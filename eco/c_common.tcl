@@ -157,21 +157,22 @@ proc shift_backout {masters hold_target report} {
     read_sdc constraints/shift.sdc
     set reverted {}
     for {set step 1} {$step <= 20} {incr step} {
-        set paths {}
+        # instance names are read from each corner's path ends before the next search, which leaves them stale
+        set names {}
         foreach corner {fast slow} {
-            lappend paths {*}[find_timing_paths -path_delay min -corner $corner -group_path_count 1000000 \
-                -endpoint_path_count 1 -slack_max $hold_target]
+            foreach path_end [find_timing_paths -path_delay min -corner $corner -group_path_count 1000000 \
+                    -endpoint_path_count 1 -slack_max $hold_target] {
+                foreach pin [[$path_end path] pins] {
+                    if {![$pin is_top_level_port]} {
+                        lappend names [get_full_name [$pin instance]]
+                    }
+                }
+            }
         }
         set back [dict create]
-        foreach path_end $paths {
-            foreach pin [[$path_end path] pins] {
-                if {[$pin is_top_level_port]} {
-                    continue
-                }
-                set name [get_full_name [$pin instance]]
-                if {[dict exists $masters $name] && [get_property [get_cells $name] ref_name] ne [dict get $masters $name]} {
-                    dict set back $name [dict get $masters $name]
-                }
+        foreach name [lsort -unique $names] {
+            if {[dict exists $masters $name] && [get_property [get_cells $name] ref_name] ne [dict get $masters $name]} {
+                dict set back $name [dict get $masters $name]
             }
         }
         if {[dict size $back] == 0} {
