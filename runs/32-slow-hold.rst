@@ -126,9 +126,65 @@ report (``build/signoff/fde/report.json``):
 
 The run rewrote revision A's rows of ``runs/signoff.csv``.
 
+Revision B
+----------
+
+B's round 1 (``eco/round1.tcl``) on revision A's final database at 877 ps:
+setup -26.1 ps at the slow corner with 168 failing endpoints at its start,
+123 LVT-to-SLVT swaps of logic cells in six passes, then +5.0 ps; hold in
+``func_877`` +5.8 ps (fast) and +6.5 ps (slow), over the round's new
+floors.
+
+``signoff run signoff/fde_eco.toml --record -j 7``: **SIGNOFF PASS**, 29
+checks passed (antenna, rebuilt, levels, faults and record not
+applicable), in 48 min 42 s with a largest process of 21.2 GB:
+
+* setup +5.01 ps (slow), +233.0 ps (typical), +304.3 ps (fast) in ``func``;
+* hold in ``func`` and ``shift`` +6.52 ps (slow), +10.36 ps (typical),
+  +5.83 ps (fast), on the same paths as revision A's;
+* clock-pin slew 36.1 ps (typical), port skew 18.7 ps;
+* power 196.4 mW (119.0 internal, 10.8 switching, 2.6 leakage, 18.6 of it
+  in the clock tree); static drop 1.96% (VDD).
+
+The run rewrote revision B's rows of ``runs/signoff.csv``.
+
+Own checks and views of A and B
+-------------------------------
+
+``make -k -j 2 own-checks check-views-base check-views-shifted-base`` and
+``make -k -j 2 eco-checks check-views-eco check-views-shifted-eco`` beside
+the sign-off runs, both with status 0:
+
+* ``check-freeze`` 76 inputs as listed; ``check-xstate`` 6,000 cycles;
+  ``check-utilization`` 52.1% at the floorplan, 57.7% routed (58.1% with
+  taps); ``check-vt-mix`` SLVT 0.5% (754 of 145,865; 110 RVT);
+  ``check-scan-shift`` 16 chains, longest 1,352 flops; ``ir-estimate``
+  2.58% (VDD) and 2.90% (VSS); ``check-route-guard-fault`` stops on the
+  damaged net before destroying a wire;
+* ``check-clock-slew`` 0 of 25,394 tree pins over 60 ps, worst 48.8 ps
+  (slow) in both modes; ``eco-check-clock-slew`` the same in ``func_877``
+  and ``shift``;
+* ``check-held``: 18 macros and 288,114 grid shapes as in the base, 123
+  instances touched (0.08%); ``eco-check-vt-mix`` SLVT 0.6% (877);
+  ``eco-check-scan-shift`` and ``eco-check-utilization`` pass;
+* ``check-views-base`` and ``check-views-eco``: 506 arcs within 0.002 ps of
+  flat timing at each corner; both ``check-views-shifted`` targets see the
+  arc moved by 20 ps fail.
+
+Revision C's round
+------------------
+
+C's round 1 first stopped in its shift back-out with an OpenSTA assertion
+(a vector index, signal 6): the back-out searched the slow corner before it
+had read the fast corner's path ends, which that search left stale. Commit
+2d18905 reads each corner's ends before the next search; the round then ran
+to its end: at 833 ps setup -44.0 ps with 648 failing endpoints at its
+start, 1,248 LVT-to-SLVT swaps of logic cells and no register swap, none
+backed out in ``shift``, then setup +4.5 ps (slow); hold in ``func_833``
++5.8 ps (fast) and +6.5 ps (slow), in ``shift`` +5.8 ps and +26.4 ps.
+
 Not yet run at this record
 --------------------------
 
-Revision B's and C's sign-off runs with ``--record``, the own checks and
-views of the three revisions (running beside them), and ``make signoff``
-from a clean checkout.
+Revision C's sign-off run with ``--record`` and its own checks and views
+(running), and ``make signoff`` from a clean checkout.

@@ -36,17 +36,17 @@ fde-c,wire_length_um,670257
 fde-eco,bench_latency_cycles,3209
 fde-eco,bench_latency_spread_cycles,0
 fde-eco,bench_samples_per_cycle,1
-fde-eco,cell_area_um2,20853.9
+fde-eco,cell_area_um2,20855.4
 fde-eco,core_area_um2,50424.2
 fde-eco,die_area_um2,53538.5
 fde-eco,die_aspect,2.5
 fde-eco,excepted_endpoints,2936
 fde-eco,exceptions,10
-fde-eco,hold_slack_ns,0.006024
+fde-eco,hold_slack_ns,0.005833
 fde-eco,max_delays_ns,10.877
 fde-eco,period_ns,0.877
-fde-eco,power_mw,196.373
-fde-eco,setup_slack_ns,0.005016
-fde-eco,synth_cells,145857
+fde-eco,power_mw,196.377
+fde-eco,setup_slack_ns,0.005013
+fde-eco,synth_cells,145865
 fde-eco,timed_endpoints,84948
-fde-eco,wire_length_um,670257
+fde-eco,wire_length_um,670190

@@ -10,11 +10,11 @@ block with 18 SRAM macros, for 1.10 GHz (550 Mbaud), with a later 1.14 GHz
 revision by timing ECO and a 1.20 GHz speed grade. A mend of the channel
 estimator's reference port changed the RTL after all three revisions had
 been signed off, so the three were laid out again from the mended RTL. At
-this commit the design is not signed off as a whole: revision A of the
-current netlist freeze gives SIGNOFF PASS and passes the project's
-clock-tree slew check (run 32); revisions B and C of that freeze are being
-signed off, and `make signoff` from a clean checkout has not been run
-(see Status).
+this commit the design is not signed off as a whole: revisions A and B of
+the current netlist freeze give SIGNOFF PASS and pass every own check,
+the clock-tree slew check included (run 32); revision C of that freeze is
+being signed off, and `make signoff` from a clean checkout has not been
+run (see Status).
 
 <img src="runs/fde_layout.png" alt="routed layout, cells coloured by unit, worst setup path" width="640">
 
@@ -44,7 +44,7 @@ same RTL with the flow of commit a3b36b7, whose post-route edits add clock
 repeaters and whose closing swaps may change a leaf clock buffer's
 threshold flavour and repair hold at both corners. Run 32
 (runs/32-slow-hold.rst) built its layout from the RTL and signed off
-revision A; revision A's table below gives that run's figures.
+revisions A and B; their tables below give that run's figures.
 
 **Release 1.0 is commit 4994ce8**, as `make signoff` built both revisions
 from a clean checkout of it in run 22 (runs/22-release.rst): SIGNOFF PASS
@@ -53,9 +53,8 @@ both revisions and their views passed. Release 1.0 has the reference port
 fault. The scripts of its post-route route in passes are kept in
 `retired/post_route_passes/`, and run from a checkout of 4994ce8 or 33cc514.
 This README's figures were written with run 32's record: revision A's are
-run 32's (record in commit 83905a3) where the table names run 32, and B's,
-C's and the own checks' are still run 29's, on the layouts of the earlier
-flow.
+A's and B's are run 32's where their tables name run 32, and C's and the
+own-check table's are still run 29's, on the layouts of the earlier flow.
 
 ### Revision A: base, 1.10 GHz (mended RTL, run 32)
 
@@ -78,22 +77,23 @@ flow.
 | Closing | Vt swaps on the routed database | 116 swaps, no logic cell: 98 registers to RVT and 11 leaf clock buffers for the fast corner, 2 registers to RVT and 5 leaf buffers to SLVT for the slow one; setup +10.9 ps; hold -4.0 to +5.8 ps (fast), -0.0 to +6.5 ps (slow) | run 32 |
 | Rebuild | `make signoff` from a clean checkout | not run for the current freeze | |
 
-### Revision B: timing ECO, 1.14 GHz (mended RTL, run 29)
+### Revision B: timing ECO, 1.14 GHz (mended RTL, run 32)
 
 | Target | Specification | Result | Run |
 | --- | --- | --- | --- |
-| Sign-off | SIGNOFF PASS with `signoff/fde_eco.toml` | SIGNOFF PASS, 29 checks passed (antenna, rebuilt, levels, faults, record not applicable), the run with `--record` that wrote `fde-eco`'s rows in `runs/signoff.csv`; not yet with `--release` | run 29 |
-| Core clock | 1.14 GHz (877 ps), 27.3 ps setup uncertainty, port budgets 40% / 45% | setup +5.0 ps (slow), +234.6 ps (typical), +306.5 ps (fast) in `func`; `shift` +4,406.5 ps | run 29 |
-| Hold | 5 ps beyond 8 ps at the fast corner | +8.9 ps (slow), +8.4 ps (typical), +6.0 ps (fast), in `func` and `shift` | run 29 |
-| Latency | constant, at most 3,232 cycles | 2,185 / 2,697 / 3,209 cycles at P = 2 / 3 / 4, spread 0, bench clock 877 ps, on the RTL and by gate-level simulation of the final netlist from four initial states (48 runs) | run 29 |
-| Round 1 | Vt swaps first | 115 LVT-to-SLVT swaps in five passes; none added, removed or moved, no net rerouted | run 28 |
-| Equivalence | proved against the synthesized netlist and the RTL | 70 outputs, 20,626 registers (next state, clock, reset) and 2,052 macro inputs proved equal; `rtl` passes | run 29 |
-| Frozen | logic, ports, pins, pin order, outline, clock tree, M8/V8/M9 as the base | `frozen` passes: 115 cells resized, 0 changes in each of them | run 29 |
-| Instances touched | at most 4% of the frozen netlist's instances | 115 of 145,875 (0.08%), all Vt swaps (`check-held`) | run 29 |
-| SLVT share | at most 32% of cells | 0.6% (863 of 145,857; 10 RVT registers) (`eco-check-vt-mix`) | run 29 |
-| Power | recorded with its parts | 196.4 mW: 119.0 internal, 10.8 switching, 2.6 leakage, 64.0 stated memory power; 18.6 of it in the clock tree | run 29 |
-| Static IR drop | 3% per rail | 1.96% (VDD) and 1.89% (VSS), worst at `u_ifft.u_dl1.u_mem` | run 29 |
-| Hand-off views | Liberty within 2 ps of flat timing | `make views-eco` and `check-views-eco` pass: 506 arcs within 0.002 ps at each corner; the check fails on an arc moved by 20 ps | run 29 |
+| Sign-off | SIGNOFF PASS with `signoff/fde_eco.toml` | SIGNOFF PASS, 29 checks passed (antenna, rebuilt, levels, faults, record not applicable), the run with `--record` that wrote `fde-eco`'s rows in `runs/signoff.csv`; not yet with `--release` | run 32 |
+| Core clock | 1.14 GHz (877 ps), 27.3 ps setup uncertainty, port budgets 40% / 45% | setup +5.0 ps (slow), +233.0 ps (typical), +304.3 ps (fast) in `func`; `shift` +4,408.1 ps | run 32 |
+| Hold | 5 ps beyond 8 ps at the fast corner | +6.5 ps (slow), +10.4 ps (typical), +5.8 ps (fast), in `func` and `shift` | run 32 |
+| Latency | constant, at most 3,232 cycles | 2,185 / 2,697 / 3,209 cycles at P = 2 / 3 / 4, spread 0, bench clock 877 ps, on the RTL and by gate-level simulation of the final netlist from four initial states (48 runs) | run 32 |
+| Round 1 | Vt swaps first; hold kept at 6 ps at both corners at each swapped cell, floors of 5 ps (fast) and 2 ps (slow) in `func_877` | 123 LVT-to-SLVT swaps in six passes; none added, removed or moved, no net rerouted; hold +5.8 ps (fast) and +6.5 ps (slow) | run 32 |
+| Equivalence | proved against the synthesized netlist and the RTL | 70 outputs, 20,626 registers (next state, clock, reset) and 2,052 macro inputs proved equal; `rtl` passes | run 32 |
+| Frozen | logic, ports, pins, pin order, outline, clock tree, M8/V8/M9 as the base | `frozen` passes | run 32 |
+| Instances touched | at most 4% of the frozen netlist's instances | 123 of 145,883 (0.08%), all Vt swaps (`check-held`) | run 32 |
+| SLVT share | at most 32% of cells | 0.6% (877 of 145,865; 110 RVT cells) (`eco-check-vt-mix`) | run 32 |
+| Power | recorded with its parts | 196.4 mW: 119.0 internal, 10.8 switching, 2.6 leakage, the rest stated memory power; 18.6 of it in the clock tree | run 32 |
+| Static IR drop | 3% per rail | 1.96% (VDD), worst at `u_ifft.u_dl1.u_mem` | run 32 |
+| Clocks | clock-pin slew at most 60 ps | 36.1 ps at register clock pins (typical, sign-off); worst tree-pin slew 48.8 ps at the slow corner, 0 over 60 ps (`eco-check-clock-slew`) | run 32 |
+| Hand-off views | Liberty within 2 ps of flat timing | `make views-eco` and `check-views-eco` pass: 506 arcs within 0.002 ps at each corner; the check fails on an arc moved by 20 ps | run 32 |
 
 ### Revision C: timing ECO, 1.20 GHz (mended RTL, run 29, not released)
 
@@ -118,15 +118,17 @@ are in the records of runs 21, 22, 24 and 25.
 ## Status
 
 Not signed off as a whole at this commit. Run 32 built the current netlist
-freeze from the RTL: `signoff run signoff/fde.toml --record` gave SIGNOFF
-PASS with 29 checks passed for revision A and wrote its rows of
-`runs/signoff.csv`, and `make check-clock-slew` passes on it (worst 48.8 ps
-at the slow corner). Revisions B (`fde_eco.toml`) and C (`fde_c.toml`) of
-that layout, and the own checks and views of all three, had not finished
-when this was written; the figures of B and C and the own-check table below
-are still run 29's, on the earlier flow's layouts, where every own check
-passed but the clock-tree slew check (82.2 ps). `make check-ref-port`
-passes.
+freeze from the RTL: `signoff run --record` gave SIGNOFF PASS with 29
+checks passed for revision A (`signoff/fde.toml`) and revision B
+(`fde_eco.toml`) and wrote their rows of `runs/signoff.csv`; every own
+check and view check of A and B passes, `check-clock-slew` and
+`eco-check-clock-slew` included (worst 48.8 ps at the slow corner).
+Revision C's round ran once a fault in its shift back-out was mended
+(commit 2d18905); its sign-off run (`fde_c.toml`) and own checks had not
+finished when this was written, and C's figures and the own-check table
+below are still run 29's, on the earlier flow's layouts, where every own
+check passed but the clock-tree slew check (82.2 ps). `make
+check-ref-port` passes.
 
 **Netlist freeze.** The base's final routed database and netlist as `make`
 builds them from the RTL and flow files of this commit (`build/flow/7_eco.odb`,
@@ -161,8 +163,8 @@ Open, with their reasons:
   slow one. In run 32 the closing swaps started from -0.0 ps at the slow
   corner on the read path `u_est.u_acc0.u_mem/rdata_out[15]` to
   `u_est.acc_rdata_q[207]` and left +6.5 ps, and revision A's sign-off
-  reads +6.52 ps at the slow corner in `func` and `shift`. The item stays
-  open until B's and C's sign-off runs on that layout pass.
+  reads +6.52 ps at the slow corner in `func` and `shift`, as does B's.
+  The item stays open until C's sign-off run on that layout passes.
 
 - Clock-tree slew, an own check stricter than sign-off's: `check-clock-slew`,
   `eco-check-clock-slew` and `c-check-clock-slew` fail on the layouts of
@@ -190,9 +192,9 @@ Open, with their reasons:
   32 built it with the closing swaps of commit a3b36b7, and
   `check-clock-slew` passes on revision A's final layout: 0 of 25,394 tree
   pins over 60 ps at any corner in either mode, worst 48.8 ps at
-  `clock_split_30/A` at the slow corner. Until B's and C's checks pass on
-  that layout too, the miss stands in `signoff/pending` with run 29's
-  figure.
+  `clock_split_30/A` at the slow corner, and `eco-check-clock-slew` reads
+  the same on B's. Until C's check passes on that layout too, the miss
+  stands in `signoff/pending` with run 29's figure.
 - Release of the mended design: `make signoff` from a clean checkout with
   `--release` at every level has not been run. Release 1.1 of commit 33cc514
   (run 26) was not finished and is not to be made, since it carries the
