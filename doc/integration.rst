@@ -10,11 +10,13 @@ which reaches 1.14 GHz by a timing ECO on revision A's routed database, and
 revision C, a 1.20 GHz speed grade by timing ECO on revision B's. All three
 are laid out from the RTL with the mended reference port, whose REF access
 waits for at most one pilot block (interface specification, section Where
-requests meet). Sign-off gives SIGNOFF PASS for all three (revision A in
-run 28, B and C in run 29), but the block is not signed off: six
-clock-tree buffer inputs exceed the 60 ps slew limit (section Clocks and
-port timing). Release 1.0 (revisions A and B, commit 4994ce8) predates
-that mend.
+requests meet). The layout of the current flow, which adds clock
+repeaters after routing and closes hold at both corners, gives SIGNOFF
+PASS for revisions A and B, and every clock-tree pin meets the 60 ps slew
+limit (run 32); revision C of that layout is not yet signed off, so the
+block is not signed off as a whole. Revision C's figures below are those
+of the earlier layout (run 29), whose tree missed the slew limit. Release
+1.0 (revisions A and B, commit 4994ce8) predates the mend.
 
 Positions below are in um from the block's lower left corner, in orientation
 R0, and are taken from revision A's routed database (run 28).
@@ -159,9 +161,9 @@ own drop up to the straps must stay within what the block leaves.
    :header-rows: 1
 
    * - Rail
-     - Revision A (run 28)
+     - Revision A (run 32)
      - Left to the top level
-     - Revision B (run 29)
+     - Revision B (run 32)
      - Left to the top level
      - Revision C (run 29)
      - Left to the top level
@@ -187,7 +189,7 @@ clock and with the SLVT cells' leakage, so a top level must budget for the
 revision it takes: one built to revision B's allowance exceeds 3% with
 revision C by 0.06 points on each rail. The project's early estimate at
 global route, which uses the specification's memory power and a default
-activity, reads 2.58% (VDD) and 2.90% (VSS) on the same grid (run 29). The
+activity, reads 2.58% (VDD) and 2.90% (VSS) on the same grid (run 32). The
 block contains no decap cells, and dynamic drop has not been analysed.
 
 Clocks and port timing
@@ -267,14 +269,13 @@ no clock cell or clock net, so their tree is the same.
      - 65.3
      - 1.4
 
-Sign-off of runs 28 and 29 reads a ``clk_core`` latency of 390.0 ps at the
-slow corner and a skew of 91.1 ps in all three revisions, and finds the port
-registers within 17.7 ps of their mean arrival, against a limit of 30 ps.
-The worst slew at a register's clock pin is 32.5 ps at the typical corner
+Sign-off of run 32 reads a ``clk_core`` latency of 390.9 ps at the slow
+corner and a skew of 131.9 ps in revisions A and B, and finds the port
+registers within 18.7 ps of their mean arrival, against a limit of 30 ps.
+The worst slew at a register's clock pin is 36.1 ps at the typical corner
 in sign-off, against a limit of 60 ps. The project's own check of every
-tree pin finds six buffer inputs over that limit at the slow corner, up to
-82.2 ps at ``clock_split_48/A``, on long upper-level nets of the tree
-(run 29), so the tree misses the limit there. In the
+tree pin (25,394 pins) finds none over that limit at any corner, worst
+48.8 ps at ``clock_split_30/A`` at the slow corner (run 32). In the
 top level's tree, each instance's ``clk_core`` pin is a sink whose port
 registers follow it by their mean arrival above, and the Liberty view of each
 corner carries the block's clock tree path for it.
@@ -491,11 +492,12 @@ only, so a chain of odd length inverts.
      - 348
      - no
 
-The lengths are those of run 28's netlist, where the project's shift
-simulation passed data through all 16 chains, as it did on the netlists of
-revisions B and C (run 29). Only the ``func`` and
-``shift`` modes are timed, so capture (``scan_en`` low with ``scan_mode``
-high) is not signed off, and no test patterns are delivered.
+The lengths are those of run 28's netlist. The project's shift simulation
+passed data through all 16 chains on the netlists of revisions A and B of
+run 32 (longest chain 1,352 flops) and on revision C's of run 29. Only
+the ``func`` and ``shift`` modes are timed, so capture (``scan_en`` low
+with ``scan_mode`` high) is not signed off, and no test patterns are
+delivered.
 
 Views
 -----
@@ -543,7 +545,8 @@ Revision A
 Revision A is the base at 1.10 GHz (``signoff/fde.toml``). Its routed
 database and netlist are frozen: they are the start of revision B, and its
 views are written from them. The flow closes it by Vt swaps on the routed
-database, one logic cell to SLVT and ten registers to RVT for hold.
+database: for hold, 100 registers to RVT and 16 leaf clock buffers to
+another threshold flavour (run 32).
 
 .. list-table::
    :header-rows: 1
@@ -553,47 +556,45 @@ database, one logic cell to SLVT and ten registers to RVT for hold.
      - Run
    * - Sign-off
      - SIGNOFF PASS, 29 checks passed, figures recorded
-     - run 28
+     - run 32
    * - Setup slack in ``func`` (909 ps)
-     - +10.5 ps slow, +257.0 ps typical, +325.7 ps fast, TNS 0
-     - run 28
+     - +10.9 ps slow, +257.4 ps typical, +323.5 ps fast, TNS 0
+     - run 32
    * - Hold slack in ``func`` and ``shift``
-     - +8.9 ps slow, +8.4 ps typical, +6.0 ps fast
-     - run 28
+     - +6.5 ps slow, +10.4 ps typical, +5.8 ps fast
+     - run 32
    * - Cells, without taps and fill
-     - 145,857, of which 748 (0.5%) SLVT and 10 RVT
-     - run 29
+     - 145,865, of which 754 (0.5%) SLVT and 110 RVT
+     - run 32
    * - Utilization
      - 57.7% routed, 58.1% with taps
-     - run 29
+     - run 32
    * - Power (workload, typical corner)
      - 192.0 mW: 114.9 mW internal, 10.5 mW switching and 2.6 mW leakage from Liberty, and 64.0 mW of memory power that the specification states and Liberty lacks; 17.9 mW of it in the clock tree
-     - run 28
+     - run 32
    * - Static drop
      - 1.92% (VDD), 1.85% (VSS)
-     - run 28
+     - run 32
    * - Throughput
      - 1 sample per cycle
-     - run 28
+     - run 32
    * - Latency at P = 2, 3, 4 (bench clock 909 ps)
      - 2,185, 2,697 and 3,209 cycles, constant
-     - run 28
+     - run 32
    * - Routing, DRC and LVS
      - No rule marker, short or open
-     - run 28
+     - run 32
    * - Hand-off views
      - 506 Liberty arcs within 0.002 ps of flat timing at each corner (tolerance 2 ps)
-     - run 29
+     - run 32
 
 Its known limits:
 
 - The block meets 1.10 GHz with 27.3 ps of setup uncertainty (3% of the
-  period, rounded up) and +10.5 ps of slack at the slow corner.
-- Six clock-tree buffer inputs exceed the 60 ps slew limit at the slow
-  corner (up to 82.2 ps), as described under Clocks and port timing. The
-  registers' clock pins meet it. The current flow moves such loads to
-  clock repeaters after routing; its layout is not yet signed off, and the
-  figures in these notes are those of runs 28 and 29.
+  period, rounded up) and +10.9 ps of slack at the slow corner.
+- Hold at the slow corner keeps +6.5 ps beyond its 8 ps uncertainty, on a
+  memory read path: a memory has one typical view, so its clock-to-output
+  does not slow down with the registers' clock buffers.
 - Sign-off finds no antenna rules in the kit, so antennas are not checked.
 - Flat timing with the top level, dynamic drop and timing in capture mode
   have not been run.
@@ -614,8 +615,8 @@ ports, pins, outline, clock tree and the M8, V8 and M9 layers are
 unchanged. Its port budgets follow the period as given under Clocks and
 port timing.
 
-Round 1 swaps 115 cells from LVT to SLVT on the failing paths and moves no
-cell, so no wire changed (run 28).
+Round 1 swaps 123 cells from LVT to SLVT on the failing paths and moves no
+cell, so no wire changed (run 32).
 
 .. list-table::
    :header-rows: 1
@@ -625,31 +626,31 @@ cell, so no wire changed (run 28).
      - Run
    * - Sign-off
      - SIGNOFF PASS, 29 checks passed, figures recorded
-     - run 29
+     - run 32
    * - Setup slack in ``func`` (877 ps)
-     - +5.0 ps slow, +234.6 ps typical, +306.5 ps fast, TNS 0
-     - run 29
+     - +5.0 ps slow, +233.0 ps typical, +304.3 ps fast, TNS 0
+     - run 32
    * - Hold slack in ``func`` and ``shift``
-     - +8.9 ps slow, +8.4 ps typical, +6.0 ps fast
-     - run 29
+     - +6.5 ps slow, +10.4 ps typical, +5.8 ps fast
+     - run 32
    * - Instances touched
-     - 115 of 145,875 (0.08%), all Vt swaps
-     - run 29
+     - 123 of 145,883 (0.08%), all Vt swaps
+     - run 32
    * - SLVT cells
-     - 863 of 145,857 (0.6%)
-     - run 29
+     - 877 of 145,865 (0.6%)
+     - run 32
    * - Power (workload, typical corner)
      - 196.4 mW: 119.0 mW internal, 10.8 mW switching and 2.6 mW leakage from Liberty, and 64.0 mW of stated memory power; 18.6 mW of it in the clock tree
-     - run 29
+     - run 32
    * - Static drop
      - 1.96% (VDD) and 1.89% (VSS)
-     - run 29
+     - run 32
    * - Latency at P = 2, 3, 4 (bench clock 877 ps)
      - 2,185, 2,697 and 3,209 cycles, spread 0, on the RTL and by gate-level simulation of the final netlist from four initial states
-     - run 29
+     - run 32
    * - Hand-off views
      - 506 Liberty arcs within 0.002 ps of flat timing at each corner
-     - run 29
+     - run 32
 
 Its known limits: those of revision A, and its setup margin at the slow
 corner is +5.0 ps at 877 ps.
