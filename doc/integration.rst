@@ -12,11 +12,9 @@ are laid out from the RTL with the mended reference port, whose REF access
 waits for at most one pilot block (interface specification, section Where
 requests meet). The layout of the current flow, which adds clock
 repeaters after routing and closes hold at both corners, gives SIGNOFF
-PASS for revisions A and B, and every clock-tree pin meets the 60 ps slew
-limit (run 32); revision C of that layout is not yet signed off, so the
-block is not signed off as a whole. Revision C's figures below are those
-of the earlier layout (run 29), whose tree missed the slew limit. Release
-1.0 (revisions A and B, commit 4994ce8) predates the mend.
+PASS for all three revisions, and every clock-tree pin meets the 60 ps
+slew limit (run 32). Release 1.0 (revisions A and B, commit 4994ce8)
+predates the mend.
 
 Positions below are in um from the block's lower left corner, in orientation
 R0, and are taken from revision A's routed database (run 28).
@@ -165,7 +163,7 @@ own drop up to the straps must stay within what the block leaves.
      - Left to the top level
      - Revision B (run 32)
      - Left to the top level
-     - Revision C (run 29)
+     - Revision C (run 32)
      - Left to the top level
    * - VDD
      - 1.92% (13.5 mV)
@@ -270,7 +268,7 @@ no clock cell or clock net, so their tree is the same.
      - 1.4
 
 Sign-off of run 32 reads a ``clk_core`` latency of 390.9 ps at the slow
-corner and a skew of 131.9 ps in revisions A and B, and finds the port
+corner and a skew of 131.9 ps in all three revisions, and finds the port
 registers within 18.7 ps of their mean arrival, against a limit of 30 ps.
 The worst slew at a register's clock pin is 36.1 ps at the typical corner
 in sign-off, against a limit of 60 ps. The project's own check of every
@@ -493,8 +491,8 @@ only, so a chain of odd length inverts.
      - no
 
 The lengths are those of run 28's netlist. The project's shift simulation
-passed data through all 16 chains on the netlists of revisions A and B of
-run 32 (longest chain 1,352 flops) and on revision C's of run 29. Only
+passed data through all 16 chains on the netlists of the three revisions
+of run 32 (longest chain 1,352 flops). Only
 the ``func`` and ``shift`` modes are timed, so capture (``scan_en`` low
 with ``scan_mode`` high) is not signed off, and no test patterns are
 delivered.
@@ -669,8 +667,8 @@ are those of revisions A and B, and its views are written from its own
 database (``make views-c``, under ``build/views/c``). No release holds it
 yet.
 
-Round 1 swaps 1,187 logic cells from LVT to SLVT and moves no cell, so no
-wire changed (run 28).
+Round 1 swaps 1,248 logic cells from LVT to SLVT and moves no cell, so no
+wire changed (run 32).
 
 .. list-table::
    :header-rows: 1
@@ -680,31 +678,31 @@ wire changed (run 28).
      - Run
    * - Sign-off
      - SIGNOFF PASS, 29 checks passed, figures recorded
-     - run 29
+     - run 32
    * - Setup slack in ``func`` (833 ps)
-     - +5.0 ps slow, +199.7 ps typical, +280.1 ps fast, TNS 0
-     - run 29
+     - +4.5 ps slow, +196.9 ps typical, +277.9 ps fast, TNS 0
+     - run 32
    * - Hold slack in ``func`` and ``shift``
-     - +8.9 ps slow, +8.4 ps typical, +6.0 ps fast
-     - run 29
+     - +6.5 ps slow, +10.4 ps typical, +5.8 ps fast
+     - run 32
    * - Instances touched over B's and C's rounds
-     - 1,302 of 145,875 (0.89%), all Vt swaps
-     - run 29
+     - 1,371 of 145,883 (0.94%), all Vt swaps
+     - run 32
    * - SLVT cells
-     - 2,050 of 145,857 (1.4%)
-     - run 29
+     - 2,125 of 145,865 (1.5%)
+     - run 32
    * - Power (workload, typical corner)
      - 203.0 mW: 125.2 mW internal, 11.2 mW switching and 2.6 mW leakage from Liberty, and 64.0 mW of stated memory power; 19.5 mW of it in the clock tree
-     - run 29
+     - run 32
    * - Static drop
      - 2.03% (VDD, 14.2 mV) and 1.95% (VSS, 13.6 mV), worst at ``u_ifft.u_dl1``
-     - run 29
+     - run 32
    * - Latency at P = 2, 3, 4 (bench clock 833 ps)
      - 2,185, 2,697 and 3,209 cycles, spread 0, on the RTL and by gate-level simulation of the final netlist from four initial states
-     - run 29
+     - run 32
    * - Hand-off views
      - 506 Liberty arcs within 0.002 ps of flat timing at each corner
-     - run 29
+     - run 32
 
 The drop rises with the clock, so a top level that takes revision C has
 0.97% (VDD) and 1.05% (VSS) of the shared 3% for its own drop up to the
@@ -712,6 +710,6 @@ block's M9 straps, against 1.04% and 1.11% beside revision B. A top level
 built to revision B's figures must be checked again against these.
 
 Its known limits: those of revision A, and its setup margin at the slow
-corner is +5.0 ps at 833 ps. Paths through the memories rest on their
+corner is +4.5 ps at 833 ps. Paths through the memories rest on their
 typical-only timing views, and their power on the specification's figures,
 so both are estimates.

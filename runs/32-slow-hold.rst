@@ -183,8 +183,37 @@ start, 1,248 LVT-to-SLVT swaps of logic cells and no register swap, none
 backed out in ``shift``, then setup +4.5 ps (slow); hold in ``func_833``
 +5.8 ps (fast) and +6.5 ps (slow), in ``shift`` +5.8 ps and +26.4 ps.
 
-Not yet run at this record
---------------------------
+Revision C's sign-off and own checks
+------------------------------------
 
-Revision C's sign-off run with ``--record`` and its own checks and views
-(running), and ``make signoff`` from a clean checkout.
+``signoff run signoff/fde_c.toml --record -j 7``: **SIGNOFF PASS**, 29
+checks passed (antenna, rebuilt, levels, faults and record not
+applicable), in 48 min 55 s with a largest process of 21.8 GB:
+
+* setup +4.51 ps (slow), +196.9 ps (typical), +277.9 ps (fast) in ``func``
+  at 833 ps;
+* hold in ``func`` and ``shift`` +6.52 ps (slow), +10.36 ps (typical),
+  +5.83 ps (fast), on the same paths as A's and B's;
+* clock-pin slew 36.1 ps (typical), port skew 18.7 ps;
+* power 203.0 mW (125.2 internal, 11.2 switching, 2.6 leakage, 19.5 of it
+  in the clock tree); static drop 2.03% (VDD) and 1.95% (VSS).
+
+The run rewrote revision C's rows of ``runs/signoff.csv``.
+
+``make -k -j 2 c-checks check-views-c check-views-shifted-c``, status 0:
+``c-check-held`` 1,371 instances touched over B's and C's rounds (0.94%);
+``c-check-vt-mix`` SLVT 1.5% (2,125 of 145,865; 110 RVT);
+``c-check-clock-slew`` 0 of 25,394 tree pins over 60 ps in ``func_833`` and
+``shift``, worst 48.8 ps (slow); ``c-check-scan-shift`` 16 chains;
+``c-check-utilization`` 57.7%; ``check-views-c`` passes and
+``check-views-shifted-c`` sees the moved arc fail.
+
+With all three clock-tree slew checks passing, the clock-slew row of
+``signoff/pending`` is removed and the list is empty.
+
+Not run
+-------
+
+``make signoff`` from a clean checkout, which signs off with ``--release``;
+the fault checks ``check-freeze-fault``, ``check-held-fault`` and
+``c-check-held-fault`` (last run in run 29).

@@ -316,9 +316,9 @@ stage.
      - 0 (detailed route)
      -
      - 31-repeater-build.rst
-   * - The flow of commit a3b36b7 (closing swaps repair and check hold at both corners) built from the RTL: the same layout as run 31 up to the closing swaps, which found -0.0 ps of slow-corner hold on a memory read path and kept 116 swaps (98 registers and 11 leaf buffers at the fast corner, 2 registers and 5 leaf buffers at the slow one); clock-tree slew check passes (worst 48.8 ps); revision A SIGNOFF PASS with ``--record``
-     - revision A signed off
-     - +10.9 (909 ps)
+   * - The flow of commit a3b36b7 (closing swaps repair and check hold at both corners) built from the RTL: the same layout as run 31 up to the closing swaps, which found -0.0 ps of slow-corner hold on a memory read path and kept 116 swaps (98 registers and 11 leaf buffers at the fast corner, 2 registers and 5 leaf buffers at the slow one); clock-tree slew checks pass in all three revisions (worst 48.8 ps); revisions A, B and C SIGNOFF PASS with ``--record`` (C's round after a mend of its shift back-out, commit 2d18905); own checks and views pass
+     - revisions A, B and C signed off
+     - +10.9 (909 ps), +5.0 (877 ps), +4.5 (833 ps)
      - 0.0
      - +5.8 (fast), +6.5 (slow)
      - 0

@@ -19,20 +19,20 @@ fde,wire_length_um,670190
 fde-c,bench_latency_cycles,3209
 fde-c,bench_latency_spread_cycles,0
 fde-c,bench_samples_per_cycle,1
-fde-c,cell_area_um2,20853.9
+fde-c,cell_area_um2,20855.4
 fde-c,core_area_um2,50424.2
 fde-c,die_area_um2,53538.5
 fde-c,die_aspect,2.5
 fde-c,excepted_endpoints,2936
 fde-c,exceptions,10
-fde-c,hold_slack_ns,0.006024
+fde-c,hold_slack_ns,0.005833
 fde-c,max_delays_ns,10.833
 fde-c,period_ns,0.833
-fde-c,power_mw,202.97
-fde-c,setup_slack_ns,0.005021
-fde-c,synth_cells,145857
+fde-c,power_mw,202.976
+fde-c,setup_slack_ns,0.004511
+fde-c,synth_cells,145865
 fde-c,timed_endpoints,84948
-fde-c,wire_length_um,670257
+fde-c,wire_length_um,670190
 fde-eco,bench_latency_cycles,3209
 fde-eco,bench_latency_spread_cycles,0
 fde-eco,bench_samples_per_cycle,1

@@ -10,11 +10,10 @@ block with 18 SRAM macros, for 1.10 GHz (550 Mbaud), with a later 1.14 GHz
 revision by timing ECO and a 1.20 GHz speed grade. A mend of the channel
 estimator's reference port changed the RTL after all three revisions had
 been signed off, so the three were laid out again from the mended RTL. At
-this commit the design is not signed off as a whole: revisions A and B of
-the current netlist freeze give SIGNOFF PASS and pass every own check,
-the clock-tree slew check included (run 32); revision C of that freeze is
-being signed off, and `make signoff` from a clean checkout has not been
-run (see Status).
+this commit revisions A, B and C of the current netlist freeze each give
+SIGNOFF PASS and pass every own check, the clock-tree slew check included
+(run 32); `make signoff` from a clean checkout, which signs off with
+`--release`, has not been run for this freeze (see Status).
 
 <img src="runs/fde_layout.png" alt="routed layout, cells coloured by unit, worst setup path" width="640">
 
@@ -44,7 +43,7 @@ same RTL with the flow of commit a3b36b7, whose post-route edits add clock
 repeaters and whose closing swaps may change a leaf clock buffer's
 threshold flavour and repair hold at both corners. Run 32
 (runs/32-slow-hold.rst) built its layout from the RTL and signed off
-revisions A and B; their tables below give that run's figures.
+all three revisions; the tables below give that run's figures.
 
 **Release 1.0 is commit 4994ce8**, as `make signoff` built both revisions
 from a clean checkout of it in run 22 (runs/22-release.rst): SIGNOFF PASS
@@ -53,8 +52,8 @@ both revisions and their views passed. Release 1.0 has the reference port
 fault. The scripts of its post-route route in passes are kept in
 `retired/post_route_passes/`, and run from a checkout of 4994ce8 or 33cc514.
 This README's figures were written with run 32's record: revision A's are
-A's and B's are run 32's where their tables name run 32, and C's and the
-own-check table's are still run 29's, on the layouts of the earlier flow.
+the three revisions' and the own checks' are run 32's where a row names run
+32.
 
 ### Revision A: base, 1.10 GHz (mended RTL, run 32)
 
@@ -95,40 +94,38 @@ own-check table's are still run 29's, on the layouts of the earlier flow.
 | Clocks | clock-pin slew at most 60 ps | 36.1 ps at register clock pins (typical, sign-off); worst tree-pin slew 48.8 ps at the slow corner, 0 over 60 ps (`eco-check-clock-slew`) | run 32 |
 | Hand-off views | Liberty within 2 ps of flat timing | `make views-eco` and `check-views-eco` pass: 506 arcs within 0.002 ps at each corner; the check fails on an arc moved by 20 ps | run 32 |
 
-### Revision C: timing ECO, 1.20 GHz (mended RTL, run 29, not released)
+### Revision C: timing ECO, 1.20 GHz (mended RTL, run 32, not released)
 
 | Target | Specification | Result | Run |
 | --- | --- | --- | --- |
-| Sign-off | SIGNOFF PASS with `signoff/fde_c.toml` | SIGNOFF PASS, 29 checks passed (antenna, rebuilt, levels, faults, record not applicable), the run with `--record` that wrote `fde-c`'s rows in `runs/signoff.csv`; not yet with `--release` | run 29 |
-| Core clock | 1.20 GHz (833 ps), 27.3 ps setup uncertainty, port budgets 40% / 45% | setup +5.0 ps (slow), +199.7 ps (typical), +280.1 ps (fast) in `func`; `shift` +4,406.5 ps | run 29 |
-| Hold | 5 ps beyond 8 ps at the fast corner, `func` and `shift` | +8.9 ps (slow), +8.4 ps (typical), +6.0 ps (fast) | run 29 |
-| Latency | constant, at most 3,232 cycles | 2,185 / 2,697 / 3,209 cycles at P = 2 / 3 / 4, spread 0, bench clock 833 ps, on the RTL and by gate-level simulation of the final netlist from four initial states (48 runs) | run 29 |
-| Round 1 | Vt swaps first; hold kept at 6 ps at the fast corner, backed out in `shift` under 6 ps | 1,187 LVT-to-SLVT swaps of logic cells, no register swap, none backed out; none added, removed or moved, no net rerouted | run 28 |
-| Equivalence | proved against the synthesized netlist and the RTL | 70 outputs, 20,626 registers (next state, clock, reset) and 2,052 macro inputs proved equal; `rtl` passes | run 29 |
-| Frozen | logic, ports, pins, pin order, outline, clock tree, M8/V8/M9 as revision B | `frozen` passes: 1,187 cells resized, 0 changes in each of them | run 29 |
-| Instances touched | at most 4% over B's and C's rounds | 1,302 of 145,875 (0.89%): B's 115 and C's 1,187 swaps (`c-check-held`) | run 29 |
-| SLVT share | at most 32% of cells | 1.4% (2,050 of 145,857) (`c-check-vt-mix`) | run 29 |
-| Power | recorded with its parts | 203.0 mW: 125.2 internal, 11.2 switching, 2.6 leakage, 64.0 stated memory power; 19.5 of it in the clock tree | run 29 |
-| Static IR drop | 3% per rail, shared with the top level | 2.03% (VDD) and 1.95% (VSS), worst at `u_ifft.u_dl1.u_mem`, leaving the top level 0.97% and 1.05% | run 29 |
-| Hand-off views | Liberty within 2 ps of flat timing | `make views-c` and `check-views-c` pass: 506 arcs within 0.002 ps at each corner; the check fails on an arc moved by 20 ps | run 29 |
+| Sign-off | SIGNOFF PASS with `signoff/fde_c.toml` | SIGNOFF PASS, 29 checks passed (antenna, rebuilt, levels, faults, record not applicable), the run with `--record` that wrote `fde-c`'s rows in `runs/signoff.csv`; not yet with `--release` | run 32 |
+| Core clock | 1.20 GHz (833 ps), 27.3 ps setup uncertainty, port budgets 40% / 45% | setup +4.5 ps (slow), +196.9 ps (typical), +277.9 ps (fast) in `func`; `shift` +4,408.1 ps | run 32 |
+| Hold | 5 ps beyond 8 ps at the fast corner, `func` and `shift` | +6.5 ps (slow), +10.4 ps (typical), +5.8 ps (fast) | run 32 |
+| Latency | constant, at most 3,232 cycles | 2,185 / 2,697 / 3,209 cycles at P = 2 / 3 / 4, spread 0, bench clock 833 ps, on the RTL and by gate-level simulation of the final netlist from four initial states (48 runs) | run 32 |
+| Round 1 | Vt swaps first; hold kept at 6 ps at both corners at each swapped cell, backed out in `shift` under 6 ps at either corner; floors of 5 ps (fast) and 2 ps (slow) | 1,248 LVT-to-SLVT swaps of logic cells, no register swap, none backed out; none added, removed or moved, no net rerouted; setup 0.5 ps short of the round's 5 ps margin (+4.5 ps) | run 32 |
+| Equivalence | proved against the synthesized netlist and the RTL | `equiv` and `rtl` pass | run 32 |
+| Frozen | logic, ports, pins, pin order, outline, clock tree, M8/V8/M9 as revision B | `frozen` passes | run 32 |
+| Instances touched | at most 4% over B's and C's rounds | 1,371 of 145,883 (0.94%): B's 123 and C's 1,248 swaps (`c-check-held`) | run 32 |
+| SLVT share | at most 32% of cells | 1.5% (2,125 of 145,865) (`c-check-vt-mix`) | run 32 |
+| Power | recorded with its parts | 203.0 mW: 125.2 internal, 11.2 switching, 2.6 leakage, the rest stated memory power; 19.5 of it in the clock tree | run 32 |
+| Static IR drop | 3% per rail, shared with the top level | 2.03% (VDD) and 1.95% (VSS), worst at `u_ifft.u_dl1.u_mem`, leaving the top level 0.97% and 1.05% | run 32 |
+| Clocks | clock-pin slew at most 60 ps | 36.1 ps at register clock pins (typical, sign-off); worst tree-pin slew 48.8 ps at the slow corner, 0 over 60 ps (`c-check-clock-slew`) | run 32 |
+| Hand-off views | Liberty within 2 ps of flat timing | `make views-c` and `check-views-c` pass; the check fails on an arc moved by 20 ps | run 32 |
 
 The figures of release 1.0's revision B and of revision C before the mend
 are in the records of runs 21, 22, 24 and 25.
 
 ## Status
 
-Not signed off as a whole at this commit. Run 32 built the current netlist
-freeze from the RTL: `signoff run --record` gave SIGNOFF PASS with 29
-checks passed for revision A (`signoff/fde.toml`) and revision B
-(`fde_eco.toml`) and wrote their rows of `runs/signoff.csv`; every own
-check and view check of A and B passes, `check-clock-slew` and
-`eco-check-clock-slew` included (worst 48.8 ps at the slow corner).
-Revision C's round ran once a fault in its shift back-out was mended
-(commit 2d18905); its sign-off run (`fde_c.toml`) and own checks had not
-finished when this was written, and C's figures and the own-check table
-below are still run 29's, on the earlier flow's layouts, where every own
-check passed but the clock-tree slew check (82.2 ps). `make
-check-ref-port` passes.
+Signed off at this commit with `--record`, not yet with `--release`. Run
+32 built the current netlist freeze from the RTL: `signoff run --record`
+gave SIGNOFF PASS with 29 checks passed for revision A
+(`signoff/fde.toml`), revision B (`fde_eco.toml`) and revision C
+(`fde_c.toml`) and wrote their rows of `runs/signoff.csv`; every own check
+and view check of the three passes, the clock-tree slew checks included
+(worst 48.8 ps at the slow corner), and `signoff/pending` is empty. `make
+check-ref-port` passes. `make signoff` from a clean checkout has not run
+for this freeze (below).
 
 **Netlist freeze.** The base's final routed database and netlist as `make`
 builds them from the RTL and flow files of this commit (`build/flow/7_eco.odb`,
@@ -149,52 +146,30 @@ folder (the stages up to the post-route route were started at commit
 881f355, whose files for them are the same); `make signoff` from a clean
 checkout of it has not run.
 
-Open, with their reasons:
+Closed at this commit:
 
 - Hold at the slow corner: up to commit fd61681 the closing swaps searched
   and checked hold after the post-route route at the fast corner only, and
-  B's and C's rounds checked no hold floor, so a layout of that flow could
-  reach sign-off with a memory read path under its hold bound at the slow
-  corner, where the read paths are the tightest. Since commit a3b36b7 the
+  B's and C's rounds checked no hold floor. Since commit a3b36b7 the
   closing swaps repair hold at both corners in both modes (a memory's end
   buffer may take a slower flavour, a capturing register's leaf buffer a
   faster one), and the closing swaps and B's and C's rounds fail unless
   hold keeps 5 ps beyond its uncertainty at the fast corner and 2 ps at the
   slow one. In run 32 the closing swaps started from -0.0 ps at the slow
   corner on the read path `u_est.u_acc0.u_mem/rdata_out[15]` to
-  `u_est.acc_rdata_q[207]` and left +6.5 ps, and revision A's sign-off
-  reads +6.52 ps at the slow corner in `func` and `shift`, as does B's.
-  The item stays open until C's sign-off run on that layout passes.
+  `u_est.acc_rdata_q[207]` and left +6.5 ps; sign-off reads +6.52 ps at the
+  slow corner in `func` and `shift` in all three revisions.
+- Clock-tree slew at every tree pin (`check-clock-slew`,
+  `eco-check-clock-slew`, `c-check-clock-slew`), which failed on the
+  layouts of runs 28 and 29 (worst 82.2 ps at the slow corner, on long
+  upper-level tree nets): since commit 4daa418 the post-route edits move
+  every tree load over 50 ps at the slow corner to a repeater of its own
+  (specification, Clock tree), and in run 32 all three checks pass, 0 of
+  25,394 tree pins over 60 ps at any corner in either mode, worst 48.8 ps
+  at `clock_split_30/A` at the slow corner.
 
-- Clock-tree slew, an own check stricter than sign-off's: `check-clock-slew`,
-  `eco-check-clock-slew` and `c-check-clock-slew` fail on the layouts of
-  runs 28 and 29, on the same 16 pin-corners over 60 ps in each mode (worst
-  82.2 ps slow, 82.5 ps fast at `clock_split_48/A`), all inputs of tree
-  buffers, none a register's clock pin (run 29). At the slow corner they are
-  four loads of `clknet_5_15_0_clk_core_regs` (71.0 to 82.2 ps), where a
-  `BUFx24_ASAP7_75t_L`, the largest buffer, drives five tree buffers over
-  119 um of wire, 100 um of it on M4, with 26 ps at its output, so the
-  wire's resistance sets it; one load of `clknet_5_7_0_clk_core_regs`
-  (61.8 ps); and the input of `eco_clock_0` (63.3 ps), the driver copy
-  that the post-route edits of that flow (commit bea96fb and earlier) add
-  for a leaf net, on a 151 um input net. Those edits moved slow loads to a
-  copy of the driver only when they were at most half of the net's loads,
-  so they left the two upper nets as they were. Sign-off's `clocks` check,
-  which reads register clock pins, passes at 32.5 ps. Since commit 4daa418
-  the post-route edits move every tree load over 50 ps at the slow corner
-  to a repeater on its own net, placed between the driver and the load
-  group (specification, Clock tree). The first try (run 30,
-  runs/30-repeater-try.rst) routed clean but stopped at the closing swaps
-  with 4.0 ps of fast hold, under their 5 ps floor, on a path captured
-  below a repeater; since commit fd61681 the closing swaps may also change
-  the flavour of a leaf clock buffer. Run 31 built that flow up to the
-  post-route route and stopped there when the session's time ran out; run
-  32 built it with the closing swaps of commit a3b36b7, and
-  `check-clock-slew` passes on revision A's final layout: 0 of 25,394 tree
-  pins over 60 ps at any corner in either mode, worst 48.8 ps at
-  `clock_split_30/A` at the slow corner, and `eco-check-clock-slew` reads
-  the same on B's. Until C's check passes on that layout too, the miss
-  stands in `signoff/pending` with run 29's figure.
+Open, with their reasons:
+
 - Release of the mended design: `make signoff` from a clean checkout with
   `--release` at every level has not been run. Release 1.1 of commit 33cc514
   (run 26) was not finished and is not to be made, since it carries the
@@ -224,25 +199,26 @@ Open, with their reasons:
 of the three revisions, each as a target of its own (`make -k own-checks
 check-views-base`, `make -k eco-checks check-views-eco` and `make -k
 c-checks check-views-c`), and fails if any of them does. Results on the
-databases of runs 28 and 29 (run 29):
+databases of run 32 (run 32):
 
 | Check | Target | Result |
 | --- | --- | --- |
 | The base's inputs are those of the netlist freeze | `check-freeze` | passes: 76 entries of `signoff/frozen_base.sha256` (run in CI) |
 | No unknown control output after reset, four-state Icarus simulation | `check-xstate` | passes (6,000 cycles) |
 | Utilization at the floorplan and after routing | `check-utilization`, `eco-check-utilization`, `c-check-utilization` | passes: 52.1% at the floorplan, 57.7% routed (58.1% with taps) in all three revisions |
-| Vt mix, SLVT at most 32% of cells | `check-vt-mix`, `eco-check-vt-mix`, `c-check-vt-mix` | passes: 0.5% (748 of 145,857), 0.6% (863) and 1.4% (2,050), with 10 RVT registers in each |
-| Clock-pin slew at every tree pin, every corner and mode | `check-clock-slew`, `eco-check-clock-slew` (`func` at 877 ps), `c-check-clock-slew` (833 ps) | **fails** in all three: 16 pin-corners over 60 ps in each mode, worst 82.5 ps at `clock_split_48/A` (fast), all tree-buffer inputs (see Status) |
+| Vt mix, SLVT at most 32% of cells | `check-vt-mix`, `eco-check-vt-mix`, `c-check-vt-mix` | passes: 0.5% (754 of 145,865), 0.6% (877) and 1.5% (2,125), with 110 RVT cells in each |
+| Clock-pin slew at every tree pin, every corner and mode | `check-clock-slew`, `eco-check-clock-slew` (`func` at 877 ps), `c-check-clock-slew` (833 ps) | passes in all three: 0 of 25,394 tree pins over 60 ps, worst 48.8 ps at `clock_split_30/A` (slow) |
 | Scan shift through all 16 chains on the final netlist | `check-scan-shift`, `eco-check-scan-shift`, `c-check-scan-shift` | passes: 16 chains, longest 1,352 flops, in all three |
 | Early static drop with the specification's macro power | `ir-estimate` | passes: 2.58% (VDD) and 2.90% (VSS) at global route |
-| The post-route route stops on a net without route guides | `check-route-guard-fault` | passes: on a copy of the edits' database with the 7 guides of one net removed, `flow/eco_route.py` stops before destroying any wire |
-| Macros and supply grid held, instances touched within 4% | `check-held`, `c-check-held` | passes: 18 macros and 288,114 grid shapes as in the base; 115 touched (0.08%) by B, 1,302 (0.89%) by B and C |
+| The post-route route stops on a net without route guides | `check-route-guard-fault` | passes: on a copy of the edits' database with the guides of one net removed, `flow/eco_route.py` stops before destroying any wire |
+| Macros and supply grid held, instances touched within 4% | `check-held`, `c-check-held` | passes: 18 macros and 288,114 grid shapes as in the base; 123 touched (0.08%) by B, 1,371 (0.94%) by B and C |
 | Hand-off views read back, Liberty port arcs against flat timing within 2 ps | `check-views-base`, `check-views-eco`, `check-views-c` | passes for all three: 506 arcs within 0.002 ps at each corner, each corner's Liberty written in a session of its own |
 
-`make check-freeze-fault`, `check-route-guard-fault`, `check-held-fault`, `c-check-held-fault`,
 `check-views-shifted-base`, `check-views-shifted-eco` and
-`check-views-shifted-c` show those checks failing on a damaged copy
-(run 29).
+`check-views-shifted-c` show the view check failing on a damaged copy (run
+32); `make check-freeze-fault`, `check-held-fault` and
+`c-check-held-fault` did so in run 29, and the closing swaps' hold floor
+check failed on the clock-net stage's database (commit a3b36b7).
 
 `make ci` also runs the floorplan check on the globally placed database, and
 `make check-hold-ring` proves the hold ring's read index bound (see
