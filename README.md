@@ -7,9 +7,7 @@ estimated from pilot blocks, return through a 512-point IFFT, wait in a hold
 ring until the pilot phase estimates on both sides are known, and leave
 phase-corrected as 16-bit I/Q, one sample per cycle. It is one flat ASAP7
 block with 18 SRAM macros, for 1.10 GHz (550 Mbaud), with a later 1.14 GHz
-revision by timing ECO and a 1.20 GHz speed grade. A mend of the channel
-estimator's reference port changed the RTL after all three revisions had
-been signed off, so the three were laid out again from the mended RTL. At
+revision by timing ECO and a 1.20 GHz speed grade. At
 this commit revisions A, B and C of the current netlist freeze each give
 SIGNOFF PASS and pass every own check, the clock-tree slew check included
 (run 32); `make signoff` from a clean checkout, which signs off with
@@ -31,19 +29,10 @@ waits for one pilot block at most (517 cycles from the request reaching the
 estimator), within the interface's bound of 1,030 `clk_core` cycles, also
 for runs of one-block frames with gaps of 1 to 4 cycles (`make
 check-ref-port`). The layouts of release 1.0 and of revision C before that
-commit let such runs hold an access for as long as they went on. The RTL of
-commit 9a5188a (the same synthesized netlist, with two comments corrected)
-and the flow of commit f90ff01 (post-route route of the whole block from
-its guides, then closing Vt swaps) made the layouts of runs 28
-(runs/28-mended-layout.rst), which laid out and signed off revision A and
-built B's and C's rounds, and 29 (runs/29-b-c-signoff.rst), which signed
-off B and C. The tables below give those runs' figures. Those layouts
-miss the clock-tree slew limit (Status). The current netlist freeze is the
-same RTL with the flow of commit a3b36b7, whose post-route edits add clock
-repeaters and whose closing swaps may change a leaf clock buffer's
-threshold flavour and repair hold at both corners. Run 32
-(runs/32-slow-hold.rst) built its layout from the RTL and signed off
-all three revisions; the tables below give that run's figures.
+commit let such runs hold an access for as long as they went on. The tables
+give the figures of run 32 (runs/32-slow-hold.rst), which built the current
+netlist freeze (the RTL of commit 9a5188a with the flow of commit a3b36b7)
+from the RTL.
 
 **Release 1.0 is commit 4994ce8**, as `make signoff` built both revisions
 from a clean checkout of it in run 22 (runs/22-release.rst): SIGNOFF PASS
@@ -51,9 +40,6 @@ with `--release` for both sign-off configurations, and every own check of
 both revisions and their views passed. Release 1.0 has the reference port
 fault. The scripts of its post-route route in passes are kept in
 `retired/post_route_passes/`, and run from a checkout of 4994ce8 or 33cc514.
-This README's figures were written with run 32's record: revision A's are
-the three revisions' and the own checks' are run 32's where a row names run
-32.
 
 ### Revision A: base, 1.10 GHz (mended RTL, run 32)
 
@@ -117,15 +103,15 @@ are in the records of runs 21, 22, 24 and 25.
 
 ## Status
 
-Signed off at this commit with `--record`, not yet with `--release`. Run
-32 built the current netlist freeze from the RTL: `signoff run --record`
-gave SIGNOFF PASS with 29 checks passed for revision A
-(`signoff/fde.toml`), revision B (`fde_eco.toml`) and revision C
-(`fde_c.toml`) and wrote their rows of `runs/signoff.csv`; every own check
-and view check of the three passes, the clock-tree slew checks included
-(worst 48.8 ps at the slow corner), and `signoff/pending` is empty. `make
-check-ref-port` passes. `make signoff` from a clean checkout has not run
-for this freeze (below).
+Not signed off at this commit: `make signoff` from a clean checkout has not
+run for the current freeze. Run 32's sign-off runs give SIGNOFF PASS for
+revisions A, B and C, and every own check passes. Run 32 built the current
+netlist freeze from the RTL, and `signoff run --record` gave SIGNOFF PASS
+with 29 checks passed for revision A (`signoff/fde.toml`), revision B
+(`fde_eco.toml`) and revision C (`fde_c.toml`) and wrote their rows of
+`runs/signoff.csv`. The own checks and view checks of the three include the
+clock-tree slew checks (worst 48.8 ps at the slow corner), `make
+check-ref-port` passes, and `signoff/pending` is empty.
 
 **Netlist freeze.** The base's final routed database and netlist as `make`
 builds them from the RTL and flow files of this commit (`build/flow/7_eco.odb`,
@@ -145,28 +131,6 @@ record). Run 32 built the current freeze from the RTL in an empty build
 folder (the stages up to the post-route route were started at commit
 881f355, whose files for them are the same); `make signoff` from a clean
 checkout of it has not run.
-
-Closed at this commit:
-
-- Hold at the slow corner: up to commit fd61681 the closing swaps searched
-  and checked hold after the post-route route at the fast corner only, and
-  B's and C's rounds checked no hold floor. Since commit a3b36b7 the
-  closing swaps repair hold at both corners in both modes (a memory's end
-  buffer may take a slower flavour, a capturing register's leaf buffer a
-  faster one), and the closing swaps and B's and C's rounds fail unless
-  hold keeps 5 ps beyond its uncertainty at the fast corner and 2 ps at the
-  slow one. In run 32 the closing swaps started from -0.0 ps at the slow
-  corner on the read path `u_est.u_acc0.u_mem/rdata_out[15]` to
-  `u_est.acc_rdata_q[207]` and left +6.5 ps; sign-off reads +6.52 ps at the
-  slow corner in `func` and `shift` in all three revisions.
-- Clock-tree slew at every tree pin (`check-clock-slew`,
-  `eco-check-clock-slew`, `c-check-clock-slew`), which failed on the
-  layouts of runs 28 and 29 (worst 82.2 ps at the slow corner, on long
-  upper-level tree nets): since commit 4daa418 the post-route edits move
-  every tree load over 50 ps at the slow corner to a repeater of its own
-  (specification, Clock tree), and in run 32 all three checks pass, 0 of
-  25,394 tree pins over 60 ps at any corner in either mode, worst 48.8 ps
-  at `clock_split_30/A` at the slow corner.
 
 Open, with their reasons:
 
@@ -311,7 +275,8 @@ from its route guides, which fails on any violation or unrouted net left,
 and fill, then closing Vt swaps timed on that database's extraction (logic
 cells to SLVT, registers to RVT, leaf clock buffers one flavour slower at a
 launching register or faster at a capturing one), which fail below 0 ps of
-setup or 5 ps of hold), `gds` and `picture`, each saving its database under `build/flow/` and rerun only when
+setup or, in either mode, under 5 ps of hold at the fast corner or 2 ps at
+the slow one), `gds` and `picture`, each saving its database under `build/flow/` and rerun only when
 the content of its inputs changes. Every stage appends its wall time and peak
 memory to `build/flow/stage_times.txt`. The sign-off command and the own
 checks read the post-route database (`build/flow/7_eco`).
@@ -356,7 +321,7 @@ Revision C's rounds start from revision B's database and write under
 threshold voltage of logic cells on failing paths at 833 ps one by one,
 ranked by the endpoints each repairs, then of a whole path's cells together
 where single swaps no longer gain, then of registers, and backs out in
-`shift` mode every change on a fast-corner hold path under 6 ps),
+`shift` mode every change on a hold path under 6 ps at either corner),
 `make c-gds`, and `c-checks` for the same own checks, with
 instances touched counted over B's and C's rounds together.
 `make views` writes the views of the three revisions under
