@@ -218,8 +218,9 @@ path between them is bounded there by one ``clk_core`` period with no hold
 check. Timing assumes 5% on-chip variation on cells and nets, and 10% on the
 memories, which have a typical view only.
 
-The flow's clock report on revision A's routed database (run 28) gives the
-insertion delay below, as late arrival with its 5% derate. The port
+The flow's clock report on revision A's final routed database
+(``build/flow/7_eco_clock.rpt``, run 33) gives the insertion delay below, as
+late arrival with its 5% derate. The port
 registers are those on paths with a port budget. Revisions B and C change
 no clock cell or clock net, so their tree is the same.
 
@@ -237,35 +238,35 @@ no clock cell or clock net, so their tree is the same.
    * - ``clk_core``
      - slow
      - 20,276
-     - 391.7 to 488.8
-     - 422.7
+     - 393.1 to 533.8
+     - 423.6
      - 91
-     - 415.4
-     - 14.5
+     - 415.7
+     - 14.0
    * - ``clk_core``
      - fast
      - 20,276
-     - 249.7 to 312.7
-     - 271.4
+     - 250.9 to 348.9
+     - 271.9
      - 91
-     - 267.5
-     - 12.5
+     - 267.7
+     - 12.0
    * - ``clk_reg``
      - slow
      - 350
-     - 109.3 to 113.5
-     - 111.4
+     - 109.4 to 113.8
+     - 111.3
      - 80
-     - 111.7
-     - 1.5
+     - 111.4
+     - 1.3
    * - ``clk_reg``
      - fast
      - 350
-     - 63.1 to 67.4
-     - 65.1
+     - 63.2 to 67.0
+     - 65.0
      - 80
-     - 65.3
-     - 1.4
+     - 65.2
+     - 1.2
 
 Sign-off of run 32 reads a ``clk_core`` latency of 390.9 ps at the slow
 corner and a skew of 131.9 ps in all three revisions, and finds the port

@@ -792,9 +792,9 @@ shortens the macro's lead where a read path is under its hold target,
 while hold at the macro's inputs keeps that target. The project's clock slew check reads every pin of the tree on the
 final layout, at each corner and in each mode.
 
-The 18 macros are clocked from an early branch, 65.2 to 79.4 ps ahead of
-their neighbouring registers at the fast corner and 90.9 to 120.5 ps at the
-slow one (revision A's final layout, extracted, run 28). Each clock pin of
+The 18 macros are clocked from an early branch, 65.2 to 80.5 ps ahead of
+their neighbouring registers at the fast corner and 90.9 to 120.8 ps at the
+slow one (revision A's final layout, extracted, run 33). Each clock pin of
 a macro has an end buffer of its own. The fakeram inputs need about 50 ps of hold, and the lead gives that margin without a
 delay chain on every input. It costs only the short register-to-macro paths,
 and it gives the macro read paths, whose 218 ps access carries a 10% derate,

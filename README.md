@@ -56,7 +56,7 @@ fault. The scripts of its post-route route in passes are kept in
 | Size | about 50,000 cells (limit 150,000 after synthesis) | 137,506 after synthesis at W = 12; 127,984 in sign-off's count (buffers and ties aside) | run 32 |
 | Outline | 2.5:1, 52% at the floorplan | core 355.05 x 142.02 um (50,424 um2), die 365.85 x 146.34 um (53,538 um2); pinned | run 32 |
 | Clocks | clock-pin slew at most 60 ps; port registers within 30 ps of their mean | `clk_core` latency 390.9 ps mean (slow, sign-off), port skew 18.7 ps (slow, sign-off), clock-pin slew 36.1 ps (typical, sign-off); worst tree-pin slew **48.8 ps at the slow corner** (60 ps limit) at `clock_split_30/A`, 0 of 25,394 tree pins over 60 ps at any corner (`check-clock-slew`) | run 32 |
-| Macro clock lead | at least 60 ps at the fast corner | 65.2 to 79.4 ps (extracted, layout of run 28; not measured again) | run 28 |
+| Macro clock lead | at least 60 ps at the fast corner | 65.2 to 80.5 ps (fast), 90.9 to 120.8 ps (slow), extracted, the flow's clock report of the final database | run 33 |
 | Static IR drop | 3% per rail | 1.92% (VDD) and 1.85% (VSS) at the workload's 192.0 mW, worst at `u_ifft.u_dl1.u_mem` | run 32 |
 | Routing | no overflow, no DRC | global route without overflow; detailed route clean; the post-route route of the whole block clean (0 violations); sign-off routing, DRC and LVS pass | run 32 |
 | Closing | Vt swaps on the routed database | 116 swaps, no logic cell: 98 registers to RVT and 11 leaf clock buffers for the fast corner, 2 registers to RVT and 5 leaf buffers to SLVT for the slow one; setup +10.9 ps; hold -4.0 to +5.8 ps (fast), -0.0 to +6.5 ps (slow) | run 32 |
