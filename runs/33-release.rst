@@ -169,3 +169,101 @@ The 18 macros' clock lead over their neighbouring registers is 65.2 to
 80.5 ps at the fast corner and 90.9 to 120.8 ps at the slow one. These
 figures replace those of run 28's layout in the integration notes, the
 specification's Clock tree section and the README.
+
+B's and C's rounds
+------------------
+
+Beside A's sign-off run, B's round 1 (9 min 43 s) repeated run 32's: 123
+LVT-to-SLVT swaps in six passes, setup +5.0 ps at 877 ps, hold in
+``func_877`` +5.8 ps (fast) and +6.5 ps (slow). C's round 1 (33 min 27 s)
+from B's database: 1,248 swaps of logic cells, no register swap, none
+backed out in ``shift``, setup +4.5 ps at 833 ps, hold in ``func_833``
++5.8 ps and +6.5 ps. MD5 sums:
+
+.. code-block:: text
+
+   588dfb0899f1abf350f25b2b323ff245  eco/round1/7_eco.odb
+   20bc6d2165613bec0f47fad38d1d2633  eco/round1/7_eco.v
+   2f41d3ac97bd4943f40b4d3bd528899e  eco/round1/7_eco.def
+   bbf5313d1cbce946731c1e20e6cb0896  eco_c/round1/7_eco.odb
+   a4838f814b05ab9d934a95c22fe9c866  eco_c/round1/7_eco.v
+   b33d29467396bfc627707542e472a981  eco_c/round1/7_eco.def
+
+Sign-off of the three revisions
+-------------------------------
+
+Each run was made with ``--release`` inside the project's folder, so
+``lock`` compared the locked limits and ``record`` compared the figures
+with the rows of ``runs/signoff.csv`` (run 32's)::
+
+    SIGNOFF PASS fde: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS fde-eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS fde-c: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+``record`` passed 19 of 19 items in each. Wall time and largest process:
+A 53 min 39 s, 21.4 GB; B 45 min 03 s, 21.8 GB; C 42 min 40 s, 21.4 GB.
+The figures are run 32's:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (ps)
+     - Slow
+     - Typical
+     - Fast
+   * - Revision A, setup in ``func`` at 909 ps
+     - +10.88
+     - +257.45
+     - +323.54
+   * - Revision B, setup in ``func`` at 877 ps
+     - +5.01
+     - +232.96
+     - +304.34
+   * - Revision C, setup in ``func`` at 833 ps
+     - +4.51
+     - +196.89
+     - +277.94
+   * - All three, hold in ``func`` and ``shift``
+     - +6.52
+     - +10.36
+     - +5.83
+
+The slow-corner hold path is ``u_est.u_acc2.u_mem/rdata_out[39]`` to
+``u_est.acc_rdata_q[103]``, the fast one ``u_pe.command[1][4]`` to
+``u_pe.command[0][3]/SI``. Port skew 18.7 ps (slow) against 30 ps,
+clock-pin slew 36.1 ps (typical). Power 192.0, 196.4 and 203.0 mW; static
+drop 1.92/1.85%, 1.96/1.89% and 2.03/1.95% (VDD/VSS), worst at
+``u_ifft.u_dl1.u_mem``.
+
+Own checks and views
+--------------------
+
+The side lane's three ``make -k -j 2`` runs ended with status 0 (A, B, C),
+with run 32's figures: ``check-freeze`` 76 inputs as listed;
+``check-xstate`` 6,000 cycles; utilization 52.1% at the floorplan, 57.7%
+routed; Vt mix SLVT 0.5%, 0.6% and 1.5% (110 RVT cells); scan shift 16
+chains; ``ir-estimate`` 2.58% (VDD) and 2.90% (VSS); the route guard's
+fault stops on the damaged net; ``check-held`` 123 instances (0.08%) and
+``c-check-held`` 1,371 (0.94%); the three clock-tree slew checks 0 of
+25,394 tree pins over 60 ps at any corner in every mode, worst 48.8 ps at
+``clock_split_30/A`` (slow); every revision's views written and read back
+within 0.002 ps of flat timing, and each ``check-views-shifted`` target saw
+the moved arc fail.
+
+Result
+------
+
+``make signoff`` ended with exit status 0 after 6 h 20 min 59 s (GNU
+time), its largest process at 46.8 GB (detailed route); the recipe's
+verdict line read ``0 0 0 0 0 0``. The memory sampler saw the machine at
+32.6 GB at most during the sign-off part, never two sign-off runs at once.
+``signoff/pending`` was empty. Commit 97378b2 is signed off: revisions A,
+B and C of the current freeze give SIGNOFF PASS with ``--release`` and
+every own check passes. Excerpts are in ``runs/33-excerpts.txt``.
+
+Not run
+-------
+
+The fault checks ``check-freeze-fault``, ``check-held-fault`` and
+``c-check-held-fault`` (last run in run 29); the streams were not compared
+record by record with run 32's, whose databases have no recorded sums.

@@ -325,3 +325,12 @@ stage.
      - 0 (sign-off)
      - 20,855
      - 32-slow-hold.rst
+   * - Release build: ``make signoff`` from a clean clone of commit 97378b2 in 6 h 20 min 59 s; the same layout, rounds and figures as run 32; revisions A, B and C SIGNOFF PASS with ``--release`` (30 checks each, ``record`` 19 of 19); every own check and view of the three passes
+     - revisions A, B and C signed off with ``--release``
+     - +10.9 (909 ps), +5.0 (877 ps), +4.5 (833 ps)
+     - 0.0
+     - +5.8 (fast), +6.5 (slow)
+     - 0
+     - 0 (sign-off)
+     - 20,855
+     - 33-release.rst

@@ -8,10 +8,9 @@ ring until the pilot phase estimates on both sides are known, and leave
 phase-corrected as 16-bit I/Q, one sample per cycle. It is one flat ASAP7
 block with 18 SRAM macros, for 1.10 GHz (550 Mbaud), with a later 1.14 GHz
 revision by timing ECO and a 1.20 GHz speed grade. At
-this commit revisions A, B and C of the current netlist freeze each give
-SIGNOFF PASS and pass every own check, the clock-tree slew check included
-(run 32); `make signoff` from a clean checkout, which signs off with
-`--release`, has not been run for this freeze (see Status).
+this commit revisions A, B and C of the current netlist freeze are signed
+off: `make signoff` from a clean checkout of commit 97378b2 gave SIGNOFF
+PASS with `--release` for all three and every own check passed (run 33).
 
 <img src="runs/fde_layout.png" alt="routed layout, cells coloured by unit, worst setup path" width="640">
 
@@ -32,7 +31,8 @@ check-ref-port`). The layouts of release 1.0 and of revision C before that
 commit let such runs hold an access for as long as they went on. The tables
 give the figures of run 32 (runs/32-slow-hold.rst), which built the current
 netlist freeze (the RTL of commit 9a5188a with the flow of commit a3b36b7)
-from the RTL.
+from the RTL; run 33 (runs/33-release.rst), the release build of commit
+97378b2 from a clean checkout, gave the same figures.
 
 **Release 1.0 is commit 4994ce8**, as `make signoff` built both revisions
 from a clean checkout of it in run 22 (runs/22-release.rst): SIGNOFF PASS
@@ -45,7 +45,7 @@ fault. The scripts of its post-route route in passes are kept in
 
 | Target | Specification | Result | Run |
 | --- | --- | --- | --- |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed (antenna, rebuilt, levels, faults, record not applicable), the run with `--record` that wrote `fde`'s rows in `runs/signoff.csv`; not yet with `--release` | run 32 |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed (antenna, rebuilt, levels, faults, record not applicable), the run with `--record` that wrote `fde`'s rows in `runs/signoff.csv`; the same with `--release` in run 33 | runs 32, 33 |
 | Core clock | 1.10 GHz (909 ps), slow corner, 5% OCV | setup +10.9 ps (slow), +257.4 ps (typical), +323.5 ps (fast), in `func` | run 32 |
 | Hold | 8 ps uncertainty, 5 ps beyond it at the fast corner | +6.5 ps (slow), +10.4 ps (typical), +5.8 ps (fast), in `func` and `shift` | run 32 |
 | Throughput | 1 sample per cycle | 1.0000 (bench run `workload`) | run 32 |
@@ -60,13 +60,13 @@ fault. The scripts of its post-route route in passes are kept in
 | Static IR drop | 3% per rail | 1.92% (VDD) and 1.85% (VSS) at the workload's 192.0 mW, worst at `u_ifft.u_dl1.u_mem` | run 32 |
 | Routing | no overflow, no DRC | global route without overflow; detailed route clean; the post-route route of the whole block clean (0 violations); sign-off routing, DRC and LVS pass | run 32 |
 | Closing | Vt swaps on the routed database | 116 swaps, no logic cell: 98 registers to RVT and 11 leaf clock buffers for the fast corner, 2 registers to RVT and 5 leaf buffers to SLVT for the slow one; setup +10.9 ps; hold -4.0 to +5.8 ps (fast), -0.0 to +6.5 ps (slow) | run 32 |
-| Rebuild | `make signoff` from a clean checkout | not run for the current freeze | |
+| Rebuild | `make signoff` from a clean checkout | SIGNOFF PASS with `--release` for A, B and C, every own check and view passed, in 6 h 20 min 59 s from a clean clone of commit 97378b2 | run 33 |
 
 ### Revision B: timing ECO, 1.14 GHz (mended RTL, run 32)
 
 | Target | Specification | Result | Run |
 | --- | --- | --- | --- |
-| Sign-off | SIGNOFF PASS with `signoff/fde_eco.toml` | SIGNOFF PASS, 29 checks passed (antenna, rebuilt, levels, faults, record not applicable), the run with `--record` that wrote `fde-eco`'s rows in `runs/signoff.csv`; not yet with `--release` | run 32 |
+| Sign-off | SIGNOFF PASS with `signoff/fde_eco.toml` | SIGNOFF PASS, 29 checks passed (antenna, rebuilt, levels, faults, record not applicable), the run with `--record` that wrote `fde-eco`'s rows in `runs/signoff.csv`; the same with `--release` in run 33 | runs 32, 33 |
 | Core clock | 1.14 GHz (877 ps), 27.3 ps setup uncertainty, port budgets 40% / 45% | setup +5.0 ps (slow), +233.0 ps (typical), +304.3 ps (fast) in `func`; `shift` +4,408.1 ps | run 32 |
 | Hold | 5 ps beyond 8 ps at the fast corner | +6.5 ps (slow), +10.4 ps (typical), +5.8 ps (fast), in `func` and `shift` | run 32 |
 | Latency | constant, at most 3,232 cycles | 2,185 / 2,697 / 3,209 cycles at P = 2 / 3 / 4, spread 0, bench clock 877 ps, on the RTL and by gate-level simulation of the final netlist from four initial states (48 runs) | run 32 |
@@ -84,7 +84,7 @@ fault. The scripts of its post-route route in passes are kept in
 
 | Target | Specification | Result | Run |
 | --- | --- | --- | --- |
-| Sign-off | SIGNOFF PASS with `signoff/fde_c.toml` | SIGNOFF PASS, 29 checks passed (antenna, rebuilt, levels, faults, record not applicable), the run with `--record` that wrote `fde-c`'s rows in `runs/signoff.csv`; not yet with `--release` | run 32 |
+| Sign-off | SIGNOFF PASS with `signoff/fde_c.toml` | SIGNOFF PASS, 29 checks passed (antenna, rebuilt, levels, faults, record not applicable), the run with `--record` that wrote `fde-c`'s rows in `runs/signoff.csv`; the same with `--release` in run 33 | runs 32, 33 |
 | Core clock | 1.20 GHz (833 ps), 27.3 ps setup uncertainty, port budgets 40% / 45% | setup +4.5 ps (slow), +196.9 ps (typical), +277.9 ps (fast) in `func`; `shift` +4,408.1 ps | run 32 |
 | Hold | 5 ps beyond 8 ps at the fast corner, `func` and `shift` | +6.5 ps (slow), +10.4 ps (typical), +5.8 ps (fast) | run 32 |
 | Latency | constant, at most 3,232 cycles | 2,185 / 2,697 / 3,209 cycles at P = 2 / 3 / 4, spread 0, bench clock 833 ps, on the RTL and by gate-level simulation of the final netlist from four initial states (48 runs) | run 32 |
@@ -103,15 +103,14 @@ are in the records of runs 21, 22, 24 and 25.
 
 ## Status
 
-Not signed off at this commit: `make signoff` from a clean checkout has not
-run for the current freeze. Run 32's sign-off runs give SIGNOFF PASS for
-revisions A, B and C, and every own check passes. Run 32 built the current
-netlist freeze from the RTL, and `signoff run --record` gave SIGNOFF PASS
-with 29 checks passed for revision A (`signoff/fde.toml`), revision B
-(`fde_eco.toml`) and revision C (`fde_c.toml`) and wrote their rows of
-`runs/signoff.csv`. The own checks and view checks of the three include the
-clock-tree slew checks (worst 48.8 ps at the slow corner), `make
-check-ref-port` passes, and `signoff/pending` is empty.
+Signed off at this commit: `make signoff` from a clean clone of commit
+97378b2 (run 33, runs/33-release.rst) built the current netlist freeze from
+the RTL and gave SIGNOFF PASS with `--release` (30 checks each, `record`
+19 of 19) for revision A (`signoff/fde.toml`), revision B (`fde_eco.toml`)
+and revision C (`fde_c.toml`), and every own check and view check of the
+three passed, the clock-tree slew checks included (worst 48.8 ps at the slow
+corner). Later commits change documents and run records only. `make
+check-ref-port` passes (run 32), and `signoff/pending` is empty.
 
 **Netlist freeze.** The base's final routed database and netlist as `make`
 builds them from the RTL and flow files of this commit (`build/flow/7_eco.odb`,
@@ -129,20 +128,13 @@ committed scripts, and wrote the same databases and netlists as run 28,
 byte for byte (the streams were written again and not compared record by
 record). Run 32 built the current freeze from the RTL in an empty build
 folder (the stages up to the post-route route were started at commit
-881f355, whose files for them are the same); `make signoff` from a clean
-checkout of it has not run.
+881f355, whose files for them are the same); run 33 built it again by
+`make signoff` from a clean checkout, with the same figures.
 
 Open, with their reasons:
 
-- Release of the mended design: `make signoff` from a clean checkout with
-  `--release` at every level has not been run. Release 1.1 of commit 33cc514
-  (run 26) was not finished and is not to be made, since it carries the
-  reference port fault. The release recipe (`scripts/release.sh`) runs the
-  three sign-off runs one after another, about 45 to 56 minutes each; at run
-  26's machine speed the whole recipe needs about 8 h 45 min, more than a
-  session.
-- Routing memory: detailed route peaks at 46.3 GB and the post-route route,
-  which now routes the whole block, at 46.2 GB (runs 27 and 28), above the
+- Routing memory: detailed route peaks at 46.8 GB and the post-route route,
+  which routes the whole block, at 45.9 GB (run 33), above the
   36 GB aimed at, on a machine of 49.5 GB without swap, so nothing else may
   run beside them. Thread count and allocator were ruled out
   (runs/16-rebuild.rst).
